@@ -1,0 +1,299 @@
+Limonite-MAP specification
+==========================
+
+Limonite-MAP is the soft-output Max-log-MAP detector for the four-dimensional,
+eight-state trellis code of a 10GBASE-T-class PHY. It sits between the
+equalizer and the LDPC decoder, takes one 4D symbol per clock and returns 15
+saturated 5-bit log-likelihood ratios (LLRs) per symbol, in arrival order, at a
+fixed latency. It is built as one flat ASAP7 hard macro, ``limonite_map``,
+clocked by ``clk`` at 850 MHz (1.176 ns) at the SS corner (0.63 V, 100 C).
+
+The ports, port timing and configuration registers are given in the interface
+document. This document fixes the arithmetic that the reference model and the
+RTL share bit for bit, the window schedule, and the physical plan.
+
+Line code
+---------
+
+Each symbol carries 15 bits, ``b[0]`` to ``b[14]``. Bits ``b[0]`` and ``b[1]``
+enter a systematic rate-2/3 feedback encoder with eight states. Its parity and
+the two bits select one of eight 4D subsets ``D0`` to ``D7``. Bit ``b[2]``
+selects one of the two types of the subset, and bits ``b[3]`` to ``b[14]``
+select one point in each pair.
+
+Encoder
+~~~~~~~
+
+The encoder state is ``s = s0 + 2*s1 + 4*s2``. With input ``u = b0 + 2*b1``
+the transition is:
+
+=========  ================
+next bit   value
+=========  ================
+``s0'``    ``s1 xor b0``
+``s1'``    ``s2 xor b1``
+``s2'``    ``s0``
+=========  ================
+
+The parity is ``s0`` and the subset index is ``k = s0 + 2*b0 + 4*b1``. Every
+state has four branches out and four branches in. All branches out of a state
+use subsets of one parity, and so do all branches into a state, because the
+parity of a branch is ``s2'`` of the state it enters. Any state reaches any
+other in two steps. Every frame starts in state 0.
+
+The branch from state ``s`` with input ``u`` has the branch index
+``4*s + u`` (0 to 31). Ties between branches are always broken toward the
+lower index.
+
+Subsets and points
+~~~~~~~~~~~~~~~~~~
+
+The PAM-16 levels are ``16*i - 120`` for ``i`` = 0 to 15, in sample units. The
+1D subset A holds the even levels, ``L_A(j) = 32*j - 120``, and B the odd
+levels, ``L_B(j) = 32*j - 104``, with ``j`` = 0 to 7. The pairs are numbered
+``p`` = 0 to 3 for pairs A to D.
+
+A 4D subset is the union of two types, each a pattern of 1D subsets over the
+four pairs. Type 0 always starts with A, and type 1 is its complement.
+
+======  ==============  ==============
+subset  type 0 (A..D)   type 1 (A..D)
+======  ==============  ==============
+D0      AAAA            BBBB
+D1      AAAB            BBBA
+D2      AABB            BBAA
+D3      AABA            BBAB
+D4      ABBA            BAAB
+D5      ABBB            BAAA
+D6      ABAB            BABA
+D7      ABAA            BABB
+======  ==============  ==============
+
+The even subsets contain an even number of B in every type, so the branches
+out of one state keep the larger intra-family distance.
+
+Within pair ``p`` the three bits ``b[3+3p]`` (least significant),
+``b[4+3p]`` and ``b[5+3p]`` form the Gray label ``g``. The point index is the
+``j`` with ``j xor (j >> 1) = g``, and the sent level is ``L_X(j)`` of the
+pair's 1D subset ``X`` in the chosen type.
+
+Metrics
+-------
+
+All metrics are distances, so a smaller value is more likely. "Max-log" is
+taken on their negation, which makes every maximum below a minimum.
+
+Subset metrics
+~~~~~~~~~~~~~~
+
+Each sample ``x`` is an 8-bit two's complement number. For each pair and each
+1D subset the subset metric is the squared distance to the nearest point,
+shifted right by 3 and saturated at 31::
+
+    m_X(p) = min(31, min_j ((x_p - L_X(j))^2 >> 3))
+
+The shift of 3 keeps the whole interior of the constellation below
+saturation. Inside the outer levels the two distances add up to 16, so one of
+them is at most 8 (a metric of 8) and only a distance of 16 or more saturates.
+
+The eight metrics of a symbol form the 40-bit register-file entry, with
+``m_A(p)`` in bits ``[10p+4:10p]`` and ``m_B(p)`` in bits ``[10p+9:10p+5]``.
+Pair A (``in_data[31:24]``) is ``p = 0``.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+The type metric ``T_t(k)`` is the sum of the four pair metrics of type ``t``
+of subset ``k`` (0 to 124, 7 bits). The branch metric of subset ``k`` is
+``G(k) = min(T_0(k), T_1(k))``.
+
+State metrics and normalisation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+State metrics are 10-bit two's complement. One forward step maps the metrics
+``S`` before a symbol to those after it::
+
+    S'(s') = min over the 4 branches (s, u) into s' of (S(s) + G(k(s, u))) - S(0)
+
+One backward step maps the metrics after a symbol to those before it::
+
+    S'(s) = min over the 4 branches (s, u) out of s of (G(k(s, u)) + S(next(s, u))) - S(0)
+
+Subtracting state zero's previous metric keeps the numbers small without a
+separate search for the minimum.
+
+Let the spread be the largest difference between two state metrics before
+normalisation. Branch metrics are at least 0 and at most 124, and any state
+reaches any other in two steps, so after two steps from any start the spread
+is at most 2 x 124 = 248. A normalised metric is then at least -248 (the state
+zero was the largest) and at most 248 + 124 = 372, which fits 10 bits
+(-512 to 511). The sums inside a step range from -620 to 744 and are formed
+with 11 bits. Their minimum is in range, so it is truncated to 10 bits
+without loss.
+
+A frame start loads the forward metrics with state 0 at 0 and every other
+state at ``H = 248``. The first step then gives metrics from 0 to 372, and
+from the second step on the bound above holds. The backward and acquisition
+recursions start from all zero, whose spread is 0.
+
+Stored forward metrics
+~~~~~~~~~~~~~~~~~~~~~~
+
+The forward metrics of each symbol are stored as seven differences from state
+zero, ``F(s) = S(s) - S(0)`` for ``s`` = 1 to 7, each saturated to 9-bit two's
+complement (-256 to 255). Within a frame the difference is at most the spread
+(248). Only the first step after a frame start can exceed it (up to 372), and
+the saturation covers that case. ``F(s)`` sits in bits ``[9s-1:9s-9]`` of the
+64-bit bank word, and bit 63 is 0.
+
+Combining
+---------
+
+For a symbol with stored forward differences ``F`` (``F(0) = 0``), backward
+metrics ``B`` (the metrics after the symbol) and branch metrics ``G``, the
+total of branch ``(s, u)`` is::
+
+    total(s, u) = F(s) + G(k(s, u)) + B(next(s, u))
+
+It lies between -504 and 751 and is formed with 12 bits.
+
+Coded bits
+~~~~~~~~~~
+
+The raw LLR of a coded bit is the best total with the bit at 1 less the best
+total with the bit at 0::
+
+    raw(b0) = min {total : u & 1 = 1} - min {total : u & 1 = 0}
+    raw(b1) = min {total : u & 2 = 2} - min {total : u & 2 = 0}
+
+A positive LLR therefore means that 0 is the more likely value.
+
+Decided subset and uncoded bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decided subset ``k*`` is the subset of the branch with the smallest total,
+the lowest branch index winning a tie. The uncoded bits are conditioned on
+``k*`` and take both of its types into account::
+
+    raw(b2) = T_1(k*) - T_0(k*)
+
+For the point bits the combiner needs, for each pair ``p``, 1D subset ``X``,
+label bit ``i`` (0 to 2) and value ``v``, the metric of the nearest point of
+``X`` whose label bit ``i`` equals ``v``::
+
+    m_X,i,v(p) = min(31, min {(x_p - L_X(j))^2 >> 3 : bit i of (j xor (j >> 1)) = v})
+
+These come from the delayed sample, not from the register file. With ``X_t``
+the 1D subset of pair ``p`` in type ``t`` of ``k*``::
+
+    U(p, i, v) = min over t of (T_t(k*) - m_X_t(p) + m_X_t,i,v(p))
+    raw(b[3+3p+i]) = U(p, i, 1) - U(p, i, 0)
+
+Reading only the more likely type would give a confident but wrong bit when
+both types are nearly as likely. Taking both types gives an LLR near zero in
+that case.
+
+Scaling and saturation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each raw LLR is scaled by ``LLR_SCALE`` (4 bits, in eighths) and saturated
+symmetrically in sign and magnitude::
+
+    magnitude = min(15, (|raw| * LLR_SCALE) >> 3)
+    LLR = magnitude if raw >= 0, else -magnitude
+
+The result is 5-bit two's complement from -15 to +15, and LLR ``i`` goes to
+``out_llr[5i+4:5i]``. The scale in force is the one that the slot carries (see
+the interface document).
+
+Frames
+------
+
+A symbol slot with ``in_frame_start`` high starts a frame. It is in the frame,
+it is the frame's first symbol, and the frame length in force for the whole
+frame is the value of ``FRAME_LENGTH`` at that slot. Each later symbol slot is
+in the frame until ``FRAME_LENGTH`` symbols have been counted. The symbol that
+completes the count is the frame's last symbol. With ``FRAME_LENGTH`` at 0 a
+frame never ends by count. A frame start inside a frame ends the old frame
+early, with no last symbol. Symbols that are not in a frame are dropped.
+
+Only in-frame symbols step the recursions. Idle slots, configuration words and
+dropped symbols leave every recursion unchanged, so the trellis continues
+across them.
+
+Window schedule
+---------------
+
+Slots are counted from reset, whatever they carry: the first slot sampled
+after reset is slot 0. Window ``w`` holds slots ``w*W`` to ``w*W + W - 1``,
+where ``W`` is the ``WINDOW`` parameter (16). Position ``j`` is the slot's
+index within its window.
+
+Slot-level algorithm
+~~~~~~~~~~~~~~~~~~~~
+
+The reference model computes exactly the following, and the RTL reproduces it
+at every slot.
+
+Forward, over all slots in order, with state ``S``: at an in-frame symbol the
+input metrics are ``INIT`` (0, H, ..., H) if the symbol is a frame's first and
+``S`` otherwise. The input metrics are the symbol's forward metrics, and ``S``
+becomes one forward step of them.
+
+Acquisition for window ``w + 1``, over positions ``W - 1`` down to 0, from
+``S = 0`` and a restart flag ``Z = 0``; and backward for window ``w``, over
+positions ``W - 1`` down to 0, from the acquisition's final ``S`` and ``Z``.
+At an in-frame symbol, both use the same rule:
+
+1. The input metrics are all zero if ``Z`` is set or the symbol is a frame's
+   last, and ``S`` otherwise.
+2. ``S`` becomes one backward step of the input metrics.
+3. ``Z`` becomes 1 if the symbol is a frame's first, else 0.
+
+In the backward recursion the input metrics of step 1 are the symbol's
+backward metrics ``B``. The restart flag makes the recursion start again from
+zero when it steps back past a frame's first symbol into the previous frame,
+and the frame's last symbol restarts it too. A frame end that meets a window
+edge therefore takes precedence over the hand-off from the acquisition.
+
+The window boundary is treated as the hand-off between acquisition and
+backward recursion only. The LLRs of symbol ``m`` combine its stored forward
+differences, its backward metrics, its branch metrics and its sample.
+
+Hardware schedule
+~~~~~~~~~~~~~~~~~
+
+Period ``t`` is the span of ``W`` cycles in which window ``t`` is written into
+the register file. Each unit works on its own window in each period, shifted by
+its own pipeline delay:
+
+===========================  ===========  ========  =========================
+unit in period t             window       order     register-file slot
+===========================  ===========  ========  =========================
+write (subset metric unit)   t            natural   t mod 3
+forward                      t - 2        natural   (t - 2) mod 3
+acquisition                  t - 1        reverse   (t - 1) mod 3
+backward                     t - 3        reverse   t mod 3
+combiner                     t - 3        reverse
+output                       t - 4        natural
+===========================  ===========  ========  =========================
+
+Window ``w`` position ``j`` is stored in register-file slot ``w mod 3`` at
+address ``j`` when ``floor(w / 3)`` is even and at ``W - 1 - j`` when it is
+odd. Windows ``t`` and ``t - 3`` share a slot with opposite mirroring, so in
+every cycle of period ``t`` the write of position ``j`` of window ``t`` goes to
+the entry that the backward unit reads in that same cycle (position
+``W - 1 - j`` of window ``t - 3``). The read is taken from the flops before the
+clock edge that writes them, so it returns the old entry.
+
+In the first cycle of each period the acquisition unit loads ``S = 0, Z = 0``
+and the backward unit loads the acquisition's state, whatever the slot carries.
+Both state registers are enabled in that cycle as well as on in-frame symbols.
+The acquisition and backward pipelines have equal depth, so the backward unit
+reads the acquisition state in the cycle that holds its last step.
+
+Latency
+~~~~~~~
+
+``LATENCY = 4*W + 16`` cycles for every slot (80 at ``W = 16``). The
+interface document defines how it is counted.
