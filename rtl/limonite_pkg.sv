@@ -5,6 +5,8 @@ package limonite_pkg;
   localparam int WINDOW = 16;
   localparam int LATENCY = 4 * WINDOW + 16;
   localparam int RF_ENTRIES = 3 * WINDOW;
+  localparam int RF_ADDRESS_BITS = $clog2(RF_ENTRIES);
+  localparam int POSITION_BITS = $clog2(WINDOW);
 
   // metric widths
   localparam int SUBSET_METRIC_BITS = 5;
