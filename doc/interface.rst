@@ -97,7 +97,9 @@ count is complete ends the previous frame early and sets
 next frame start.
 
 Idle slots, configuration words and dropped symbols inside a frame leave the
-frame's trellis unchanged. The LLRs of a frame depend only on its own symbols.
+frame's trellis unchanged. The LLRs of a frame depend only on its own samples
+and on where its symbols fall in the windows, never on another frame's
+samples.
 
 Configuration
 -------------
@@ -153,6 +155,8 @@ frame start on a configuration word or an      ignored: no frame starts and the 
 idle slot                                      goes on
 frame start before ``FRAME_LENGTH`` symbols    a new frame starts, the old one ends early,
                                                ``STATUS.SHORT_FRAME`` is set
+frame start inside a frame whose length is 0   a new frame starts, ``STATUS.SHORT_FRAME`` is not
+                                               set, because such a frame ends only at a start
 symbol outside a frame                         dropped, ``STATUS.DROPPED`` set, ``DROP_COUNT``
                                                incremented
 symbol dropped in the slot before a read of    the read includes it

@@ -297,3 +297,27 @@ Latency
 
 ``LATENCY = 4*W + 16`` cycles for every slot (80 at ``W = 16``). The
 interface document defines how it is counted.
+
+Reference model
+---------------
+
+The reference model (``model/limonite_model.py``, Python with the standard
+library) computes the slot-level algorithm of this document bit for bit, and
+around it the frames, the configuration registers, the reset and the output
+alignment of the interface document. You give it the input ports for each
+rising edge, and it returns the outputs that the receiver samples at that
+edge. It reads ``WINDOW`` from the RTL package, so it follows any change of
+the parameter. It stops with an error if a state metric leaves -248 to 372 or
+a branch total leaves -504 to 751, because such a value would break the widths
+derived above.
+
+``python3 model/check_model.py`` checks the model against the line code
+(``model/line_code.py``). Noiseless frames must decode with every LLR sign and
+decided subset correct, short noisy frames must match a search over all paths
+of the trellis, and long noisy and extreme runs must stay within the metric
+ranges. To print a slot's internal values for comparison with the RTL, run
+``python3 model/limonite_model.py tests/cases/NAME.stim.hex FIRST LAST``.
+
+The bench cases in ``tests/cases`` are written by
+``python3 model/make_cases.py``. Regenerate them after any change to the model
+or to ``WINDOW``.

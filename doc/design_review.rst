@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each row below is a fault that they showed with a
+failing case, the fix that the plan and the specification now carry, and the
+test or run that covers it. Rows S1 to S4 come from a second review of the
+plan against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An idle slot or configuration word on the first slot of a period, with
+       the ACS state registers gated by the slot's symbol flag, loses the
+       acquisition-to-backward hand-off and the acquisition's all-zero start.
+       At line rate with one idle slot in 17 this recurs every 17 windows.
+     - serious
+     - The acquisition and backward state registers are enabled on the first
+       slot of every period as well as on in-frame symbols. Tag and valid flops
+       are never gated by their own slot's symbol flag.
+     - Bench runs ``window_edges`` (idle slots and configuration words at
+       positions 0 and WINDOW-1) and ``workload`` (one slot in 17), compared
+       bit for bit with the model.
+   * - R2
+     - With ``scan_en`` held at 1 in the flow's shift analysis, no clock edge
+       passes the clock gates, so the gated flops get no hold repair on their
+       scan paths.
+     - serious
+     - The flow's SDC leaves ``scan_en`` free. Only the sign-off mode SDCs hold
+       it by case analysis.
+     - First full sign-off run, hold in ``shift`` at FF.
+   * - R3
+     - A fakeram turned by 90 degrees has its M4 pins inside its M4
+       obstruction and its M4 supply stripes parallel to the M5 straps, so
+       neither pin access nor the grid connection works.
+     - serious
+     - No macro is turned by 90 degrees. The sample banks stand upright on the
+       west edge, mirrored toward the input stage.
+     - Floorplan check in CI (macro orientation), the flow's unconnected-supply
+       check, sign-off's macros and grid checks.
+   * - R4
+     - Symbols before the first frame start would raise ``out_valid`` with
+       LLRs built from forward metrics that no frame start has set.
+     - minor
+     - Slots carry an in-frame tag, and a dropped symbol gives ``out_valid``
+       low.
+     - Bench run ``frames`` (symbols before the first start and after
+       FRAME_LENGTH) and the four-state simulation after reset.
+   * - R5
+     - One step of WINDOW adds about 450 cells, not 220, and the reverse-order
+       tag store was missing from the size table.
+     - minor
+     - Size table corrected, WINDOW confirmed by a second synthesis.
+     - First and second synthesis counts by unit in the runs record.
+   * - R6
+     - An ICGx1 cannot drive a 40-flop register-file entry within the 60 ps
+       clock-pin slew, and the platform bars ICGs from repair.
+     - minor
+     - The RTL sizes each gate for its load, and each SRAM clock pin gets a
+       strong leaf buffer.
+     - Sign-off's clocks check on the routed database and the project's
+       clock-slew report by gate.
+   * - R7
+     - Outputs driven straight from registers fail sign-off's port-buffer
+       rule on 78 stream and 8 scan outputs.
+     - minor
+     - One buffer on every stream and scan port.
+     - Sign-off's electrical check, in the early run in CI and every full run.
+   * - S1
+     - The shift sign-off SDC holds ``scan_en`` at 1 on every clock gate's test
+       enable, which may leave the gated flops without a clock in shift, so
+       their scan hold would never be checked.
+     - serious
+     - Open: see the shift constraints in the physical design document.
+     - Sign-off's shift-mode hold at FF.
+   * - S2
+     - Uncoded-bit LLRs read from one type of the decided subset give
+       confident wrong bits when both types are nearly as likely (all samples
+       0 between AAAA and BBBB of D0).
+     - serious
+     - The specification takes each point-bit LLR as the difference of minima
+       over both types of the decided subset, and the type bit from the two
+       type metrics.
+     - Model self-check on noiseless frames, and the all-zero-sample symbols
+       of the ``extremes`` run.
+   * - S3
+     - Clock-gate drives sized at TT can exceed the 60 ps clock-pin slew at SS,
+       and the flow cannot resize ICGs.
+     - minor
+     - Gate drives are chosen from SS slews. Clock-pin slew is read at SS
+       straight after clock-tree synthesis.
+     - The project's clock-slew report after the clock tree.
+   * - S4
+     - A frame's last symbol at the end of a window, followed by dropped
+       symbols, gives the backward unit two loads in one slot (hand-off and
+       restart), and dropped symbols would move the acquisition metrics.
+     - minor
+     - Only in-frame symbols step the recursions, and the frame-last restart
+       takes precedence over the hand-off.
+     - Bench run ``window_edges`` (a frame ending at every window position,
+       followed by dropped symbols).
