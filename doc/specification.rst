@@ -280,23 +280,143 @@ output                       t - 4        natural
 
 Window ``w`` position ``j`` is stored in register-file slot ``w mod 3`` at
 address ``j`` when ``floor(w / 3)`` is even and at ``W - 1 - j`` when it is
-odd. Windows ``t`` and ``t - 3`` share a slot with opposite mirroring, so in
-every cycle of period ``t`` the write of position ``j`` of window ``t`` goes to
-the entry that the backward unit reads in that same cycle (position
-``W - 1 - j`` of window ``t - 3``). The read is taken from the flops before the
-clock edge that writes them, so it returns the old entry.
+odd. The register-file address is ``(w mod 3)*W`` plus that address. Windows
+``t`` and ``t - 3`` share a slot with opposite mirroring, so in every cycle of
+period ``t`` the write of position ``j`` of window ``t`` goes to the entry that
+the backward unit reads in that same cycle (position ``W - 1 - j`` of window
+``t - 3``). The read is taken from the flops before the clock edge that writes
+them, so it returns the old entry.
 
-In the first cycle of each period the acquisition unit loads ``S = 0, Z = 0``
-and the backward unit loads the acquisition's state, whatever the slot carries.
-Both state registers are enabled in that cycle as well as on in-frame symbols.
-The acquisition and backward pipelines have equal depth, so the backward unit
-reads the acquisition state in the cycle that holds its last step.
+Cycle schedule
+^^^^^^^^^^^^^^
+
+The table gives the rising edge at which each register or bank takes position
+``j`` of window ``w``, counted from the edge ``n = w*W + j`` that sampled the
+slot. A register-file read has two edges: the port's address register, then
+its data register. Every SRAM input comes from a register loaded one edge
+before the access.
+
+==============================================  ==============================
+step                                            edge - n
+==============================================  ==============================
+input register                                  0
+slot tags into the tag store                    1
+subset metric stages                            1, 2
+register-file write, sample-bank write          3
+forward read (address, data)                    2W + 1, 2W + 2
+forward branch metric, state and differences    2W + 3, 2W + 4
+forward-bank write                              2W + 5
+acquisition read (address, data)                2W + 1 - 2j, 2W + 2 - 2j
+acquisition branch metric, state                2W + 3 - 2j, 2W + 4 - 2j
+backward read (address, data)                   4W + 1 - 2j, 4W + 2 - 2j
+backward branch metric, state and step metrics  4W + 3 - 2j, 4W + 4 - 2j
+forward-bank and sample-bank read               4W + 4 - 2j
+combiner input register                         4W + 5 - 2j
+combiner LLR register                           4W + 11 - 2j
+reorder write register, reorder-bank write      4W + 12 - 2j, 4W + 13 - 2j
+reorder-bank read                               4W + 14
+output register                                 4W + 15
+==============================================  ==============================
+
+The tag store reads a slot's tags for the forward unit at ``2W``, for the
+acquisition at ``2W - 2j``, for the backward unit and the combiner at
+``4W - 2j`` and for the output at ``4W``, each one edge before the unit's
+register-file address. From there the tags travel beside the data in flops.
+
+Register file
+^^^^^^^^^^^^^
+
+Window ``w + 3`` writes position ``k`` at ``(w+3)*W + k + 3``. The backward
+unit's data register takes position ``W - 1 - k`` of window ``w`` at
+``w*W + (W - 1 - k) + 4W + 2 - 2(W - 1 - k) = (w+3)*W + k + 3``, the same
+edge, from the same address because of the opposite mirroring. The data
+register therefore loads the old entry while the entry loads the new one, and
+every entry of window ``w`` is read exactly in the cycle that overwrites it.
+The acquisition reads position ``W - 1`` at ``n + 4``, and its address register
+loads at ``n + 3`` together with the write, so it reads the new entry. The
+forward unit reads at ``n + 2W + 2``, after the write and before the overwrite
+at ``n + 3W + 3``.
+
+Forward banks
+^^^^^^^^^^^^^
+
+Window ``w`` is written into bank ``w mod 2`` at address ``j`` from edge
+``(w+2)*W + 5`` (``j = 0``) to ``(w+3)*W + 4`` (``j = W - 1``). The combiner
+reads it at address ``j`` from ``(w+3)*W + 5`` (``j = W - 1``) to
+``(w+4)*W + 4`` (``j = 0``). The write period ends at the edge before the read
+period begins, and window ``w + 2`` starts writing the bank at
+``(w+4)*W + 5``, the edge after the read period ends. In every cycle one bank
+is written and the other is read.
+
+Sample banks
+^^^^^^^^^^^^
+
+Slot ``n`` is written at ``n + 3`` into bank ``n mod 2`` at address
+``(n >> 1) mod 256`` and read at ``n + 4W + 4 - 2j``. The write-to-read
+distance ``4W + 1 - 2j`` is odd for every ``W`` and ``j``, so the slot read at
+any edge has the other parity from the slot written at that edge, and each bank
+sees one access per cycle. The distance lies between ``2W + 3`` and ``4W + 1``
+(at most 97 for ``W`` from 12 to 24), well within the 512 slots that the banks
+hold.
+
+Reorder banks
+^^^^^^^^^^^^^
+
+Window ``w`` is written in reverse order into pair ``w mod 2`` at address ``j``
+from ``(w+3)*W + 14`` to ``(w+4)*W + 13``, and read in natural order from
+``(w+4)*W + 14`` to ``(w+5)*W + 13``. The read period begins in the cycle after
+the combiner's last write to the pair and ends in the cycle before window
+``w + 2`` writes it again. The pair holds the LLR word, or ``{43'b0, read
+data}`` for a configuration read, with bits ``[45:0]`` in the low bank.
+
+Slot tags
+^^^^^^^^^
+
+The tag store holds four windows of tags (symbol in frame, frame first, frame
+last, configuration read, ``LLR_SCALE``) in flops, indexed by ``w mod 4`` and
+``j``, and all of them reset. Slot ``n`` is written at ``n + 1``. Its earliest
+read is the acquisition's at ``n + 2`` (``j = W - 1``) and its latest is the
+output's at ``n + 4W``, the edge before window ``w + 4`` overwrites it at
+``n + 4W + 1``.
+
+Hand-off
+^^^^^^^^
+
+The acquisition and backward units read at the same phase, so in period ``t``
+both load their state registers for reverse index ``r = W - 1 - j`` at edge
+``t*W + r + 5``. At ``r = 0``, the first cycle of the period, the acquisition's
+state register holds its result after position 0 of window ``t - 2``, loaded
+at ``t*W + 4``. In that cycle the backward unit starts window ``t - 3`` from
+that state and its ``Z``, and the acquisition starts window ``t - 1`` from
+``S = 0, Z = 0``. Both state registers are enabled in that cycle whatever the
+slot carries: on an in-frame symbol they take the step, and otherwise they load
+the step's input metrics and ``Z``. The selects of each unit's input
+multiplexer are computed a cycle ahead from the next slot's tags and the next
+``Z``, so the loop from the state registers through the multiplexer and the
+add-compare-select back to the state registers sees registered selects only.
 
 Latency
 ~~~~~~~
 
 ``LATENCY = 4*W + 16`` cycles for every slot (80 at ``W = 16``). The
-interface document defines how it is counted.
+interface document defines how it is counted. The output register takes slot
+``n`` at ``n + 4W + 15 = n + LATENCY - 1`` whatever its position, because the
+reorder banks restore natural order. Counted in the period grid, the 16 cycles
+beyond the four windows are:
+
+============================================================  ======
+stage                                                         cycles
+============================================================  ======
+input register and subset metric unit, to the register file   3
+backward branch metric and state registers                    2
+combiner, from its input register to its LLR register         7
+reorder write register and bank write                         2
+reorder read and output register, to the receiver's edge      2
+============================================================  ======
+
+The combiner's part is ``COMBINER_DEPTH`` in the package. The backward data
+register loads at the register-file write edge, and the output's reorder read
+falls at the same phase as the combiner's bank write, so neither adds a cycle.
 
 Reference model
 ---------------

@@ -1,4 +1,4 @@
-// Limonite-MAP shared parameters
+// Limonite-MAP parameters
 package limonite_pkg;
 
   // window and latency
