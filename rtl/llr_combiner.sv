@@ -128,9 +128,10 @@ module llr_combiner (
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Stage 1: inputs. The forward differences and the sample come straight
-  // from SRAM outputs, so they are registered before any logic.
+  // Stage 1: inputs
+  //
+  // The forward differences and the sample come straight from SRAM outputs,
+  // so every input is registered before any logic.
 
   localparam int STAGE1_BITS = 63 + 80 + 40 + 32 + 4;
 
@@ -166,9 +167,7 @@ module llr_combiner (
 
   assign {stage1_forward_q, stage1_backward_q, stage1_entry_q, stage1_sample_q, stage1_scale_q} = stage1_q;
 
-  // ---------------------------------------------------------------------------
-  // Stage 2: branch metrics, F(s) + B(next(s, u)) for the 32 branches, and the
-  // nearest point of each 1D subset
+  // Stage 2: branch metrics, forward plus backward terms, nearest labels
 
   localparam int STAGE2_BITS = 32 * 11 + 56 + 40 + 12 + 12 + 4;
 
@@ -211,7 +210,7 @@ module llr_combiner (
     end
   end
 
-  // nearest point of A and B for each pair; the point bits need only its label
+  // label the nearest point of A and B in each pair
   for (genvar pair = 0; pair < 4; pair++) begin : g_label
     logic [7:0] value;
     logic [3:0] period_a;
@@ -256,9 +255,7 @@ module llr_combiner (
 
   assign {stage2_path_q, stage2_branch_q, stage2_entry_q, stage2_label_a_q, stage2_label_b_q, stage2_scale_q} = stage2_q;
 
-  // ---------------------------------------------------------------------------
-  // Stage 3: the 32 totals; per state, the best branch and the best branch
-  // for each value of each coded bit
+  // Stage 3: totals and minimums per state
 
   localparam int STAGE3_BITS = 8 * 12 + 8 * 2 + 4 * 8 * 12 + 40 + 12 + 12 + 4;
 
@@ -286,7 +283,7 @@ module llr_combiner (
     logic [5:0] ordered;
     logic [3:0] select;
 
-    // total(s, u) = F(s) + B(next(s, u)) + G(k(s, u)), in offset binary
+    // add the branch metric, giving the total in offset binary
     for (genvar branch_input = 0; branch_input < 4; branch_input++) begin : g_input
       logic [10:0] path_value;
       logic [12:0] sum;
@@ -313,7 +310,7 @@ module llr_combiner (
     assign state_best[state] = select_value(total, select);
     assign state_input[state] = {select[2] || select[3], select[1] || select[3]};
 
-    // best branch with each value of b0 (u odd or even) and of b1 (u >= 2 or not)
+    // keep the best branch for each value of b0 and b1
     assign state_bit0_one[state] = ordered[4] ? total[1] : total[3];
     assign state_bit0_zero[state] = ordered[1] ? total[0] : total[2];
     assign state_bit1_one[state] = ordered[5] ? total[2] : total[3];
@@ -344,9 +341,7 @@ module llr_combiner (
 
   assign {stage3_best_q, stage3_input_q, stage3_bit0_one_q, stage3_bit0_zero_q, stage3_bit1_one_q, stage3_bit1_zero_q, stage3_entry_q, stage3_label_a_q, stage3_label_b_q, stage3_scale_q} = stage3_q;
 
-  // ---------------------------------------------------------------------------
-  // Stage 4: minimums over the eight states, the better of each pair of states
-  // first, and the decided subset
+  // Stage 4: minimums over states, decided subset
 
   localparam int STAGE4_BITS = 4 * 12 + 3 + 40 + 12 + 12 + 4;
 
@@ -423,8 +418,7 @@ module llr_combiner (
 
   assign {stage4_bit0_one_q, stage4_bit0_zero_q, stage4_bit1_one_q, stage4_bit1_zero_q, stage4_subset_q, stage4_entry_q, stage4_label_a_q, stage4_label_b_q, stage4_scale_q} = stage4_q;
 
-  // ---------------------------------------------------------------------------
-  // Stage 5: raw coded LLRs, and the type metrics of the decided subset
+  // Stage 5: coded magnitudes, type metrics of k*
 
   localparam int STAGE5_BITS = 8 + 8 + 8 + 20 + 20 + 12 + 12 + 4;
 
@@ -469,7 +463,7 @@ module llr_combiner (
   assign magnitude_bit0 = raw_magnitude(stage4_bit0_one_q, stage4_bit0_zero_q);
   assign magnitude_bit1 = raw_magnitude(stage4_bit1_one_q, stage4_bit1_zero_q);
 
-  // per pair, the 1D subset metric and nearest label in each type of k*
+  // pick the metric and label of each pair in both types of k*
   assign type_zero_pattern = type_zero_b(stage4_subset_q);
 
   for (genvar pair = 0; pair < 4; pair++) begin : g_type
@@ -484,14 +478,14 @@ module llr_combiner (
     assign label_one[pair] = type_zero_pattern[pair] ? stage4_label_a_q[pair] : stage4_label_b_q[pair];
   end
 
-  // raw(b2) = T_1(k*) - T_0(k*), as magnitude and sign
+  // take raw(b2) = T_1(k*) - T_0(k*) as magnitude and sign
   assign type_zero = 7'(metric_zero[0]) + 7'(metric_zero[1]) + 7'(metric_zero[2]) + 7'(metric_zero[3]);
   assign type_one = 7'(metric_one[0]) + 7'(metric_one[1]) + 7'(metric_one[2]) + 7'(metric_one[3]);
   assign type_difference = {1'b0, type_one} - {1'b0, type_zero};
   assign type_reverse = {1'b0, type_zero} - {1'b0, type_one};
   assign type_magnitude = type_difference[7] ? type_reverse[6:0] : type_difference[6:0];
 
-  // the excess 31 - m is the cost of leaving the nearest point of a subset
+  // register the excess 31 - m of each pair
   assign stage5_d = {magnitude_bit0, magnitude_bit1, type_magnitude, type_difference[7], ~metric_zero, ~metric_one, label_zero, label_one, stage4_scale_q};
 
   for (genvar group = 0; group < group_count(STAGE5_BITS); group++) begin : g_stage5
@@ -516,16 +510,18 @@ module llr_combiner (
 
   assign {stage5_magnitude_bit0_q, stage5_negative_bit0_q, stage5_magnitude_bit1_q, stage5_negative_bit1_q, stage5_magnitude_type_q, stage5_negative_type_q, stage5_excess_zero_q, stage5_excess_one_q, stage5_label_zero_q, stage5_label_one_q, stage5_scale_q} = stage5_q;
 
-  // ---------------------------------------------------------------------------
-  // Stage 6: magnitudes of the point bits, and the scaled coded bits.
+  // Stage 6: point bit magnitudes, scaled coded bits
   //
-  // With the type metrics a = T_0(k*), b = T_1(k*) and the excesses e_t of
-  // each pair, U(p, i, v) is a or b, plus e_t where the nearest point of the
-  // subset in type t has label bit i unequal to v (every other point lies 16
-  // or more away and saturates at 31). The near type is the one with the
-  // smaller T. Two magnitudes cover every label bit of a pair:
+  // Only the nearest point of a 1D subset can lie within 16 of the sample, so
+  // every other point saturates at 31. With a = T_0(k*), b = T_1(k*) and the
+  // excess e_t = 31 - m of each pair, U(p, i, v) is therefore a or b, plus e_t
+  // where the nearest point in type t has label bit i unequal to v. The near
+  // type is the one with the smaller T, and two magnitudes cover every label
+  // bit of a pair:
   //   equal labels in both types:  min(e_near, e_far + |b - a|)
   //   unequal labels:              min(e_near, |b - a|)
+  // The subset metrics m come from the entry, which holds those of the same
+  // sample, so only the labels are derived from the sample itself.
 
   localparam int STAGE6_BITS = 20 + 20 + 12 + 12 + 5 + 5 + 5 + 4;
 
@@ -564,8 +560,7 @@ module llr_combiner (
     assign equal_magnitude[pair] = far_cost < 8'(excess_near) ? far_cost[4:0] : excess_near;
     assign unequal_magnitude[pair] = type_distance < 7'(excess_near) ? type_distance[4:0] : excess_near;
 
-    // sign: equal labels give the sign of the label bit, unequal labels that
-    // of the label bit in type 0 against the nearer type
+    // the sign follows the label bit in the nearer type
     for (genvar label_bit = 0; label_bit < 3; label_bit++) begin : g_label_bit
       logic zero;
       logic one;
@@ -573,7 +568,7 @@ module llr_combiner (
       assign zero = stage5_label_zero_q[pair][label_bit];
       assign one = stage5_label_one_q[pair][label_bit];
       assign labels_unequal[pair][label_bit] = zero ^ one;
-      assign point_negative[pair][label_bit] = (zero ^ one) ? zero ^ type_one_nearer : zero;
+      assign point_negative[pair][label_bit] = type_one_nearer ? one : zero;
     end
   end
 
@@ -601,8 +596,7 @@ module llr_combiner (
 
   assign {stage6_equal_magnitude_q, stage6_unequal_magnitude_q, stage6_labels_unequal_q, stage6_point_negative_q, stage6_scaled_bit0_q, stage6_negative_bit0_q, stage6_scaled_bit1_q, stage6_negative_bit1_q, stage6_scaled_type_q, stage6_negative_type_q, stage6_scale_q} = stage6_q;
 
-  // ---------------------------------------------------------------------------
-  // Stage 7: scale the point bits and apply the signs
+  // Stage 7: scaled and signed LLRs
 
   localparam int STAGE7_BITS = 75;
 
