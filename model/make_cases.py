@@ -116,6 +116,17 @@ def window_edges(builder):
         builder.until_position(position, filler="symbol")
         builder.symbol(frame_start=True)
 
+    # an early start right after an idle slot or a word, so that the restart
+    # flag must survive a slot without a step
+    for position in range(1, WINDOW):
+        builder.symbols(WINDOW + builder.random.between(0, 5))
+        builder.until_position(position - 1, filler="symbol")
+        if position % 2:
+            builder.idle()
+        else:
+            builder.read(ADDRESS_STATUS)
+        builder.symbol(frame_start=True)
+
     # frame end at WINDOW - 1 with the next window starting idle
     builder.write(ADDRESS_FRAME_LENGTH, 20)
     builder.until_position((WINDOW - 20) % WINDOW)

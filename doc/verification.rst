@@ -1,0 +1,137 @@
+Limonite-MAP verification
+=========================
+
+The top-level testbench ``limonite_map_tb`` checks ``limonite_map`` at its
+ports against the reference model, cycle by cycle. It is written from the
+interface document and the specification, and it knows nothing of the RTL
+beyond its port list. The design stands once as ``dut`` with its own
+parameters. The testbench drives no scan traffic, so ``scan_en`` and
+``scan_in`` stay at 0 and ``scan_out`` is not checked.
+
+Each run replays one case from ``tests/cases``. The stimulus file gives the
+input ports for each rising edge, and the expected file gives the outputs that
+the receiver samples at that edge. The reference model writes both files. The
+first line of each file is the cycle count N in hex, followed by N words.
+
+============================  ======  ======================================================================
+file                          digits  word, most significant bit first
+============================  ======  ======================================================================
+``NAME.stim.hex``             9       ``{rst_n, in_valid, in_type, in_frame_start, in_data[31:0]}``
+``NAME.expect.hex``           20      ``{check, 1'b0, out_valid, out_type, out_frame_start, out_llr[74:0]}``
+============================  ======  ======================================================================
+
+Running the testbench
+---------------------
+
+Run every test, or name the ones that you want::
+
+    tb/run_bench.sh
+    tb/run_bench.sh workload reset
+
+The script builds the testbench with Verilator into ``build/bench`` from the
+design files and testbench files listed in ``design.json``, together with
+behavioural clock-gate cells. It runs each test with its log in
+``build/bench/run.NAME.log``, prints the result, run time and figures of each
+test, and ends with ``N passed, M failed``. It exits with 1 if any test fails.
+Every flop and memory of the design starts at a random value, as in the
+gate-level runs, so an output that depends on state that reset does not set
+shows up as a mismatch.
+
+The sign-off command builds the same testbench and runs it once for each
+``+test=NAME`` entry in ``design.json``. The clock period comes from
+``+period_ns`` (1.176 ns if absent).
+
+How a cycle is checked
+----------------------
+
+The testbench drives stimulus word ``i`` a quarter period after rising edge
+``i - 1`` and samples the outputs a quarter period before edge ``i``. That is
+the value that the receiver samples at edge ``i``. Where ``check`` is 1, every
+bit of ``out_valid``, ``out_type``, ``out_frame_start`` and ``out_llr`` must
+equal the expected word, whether the slot is valid or not. The first 20
+mismatches are printed with the cycle number and each field that differs (for
+an LLR word, the LLR index and both signed values).
+
+From the first reset on, the testbench also checks the output rules of the
+interface document by itself:
+
+* With ``out_valid`` low, ``out_type``, ``out_frame_start`` and ``out_llr`` are 0.
+* Read data has ``out_frame_start`` low and ``out_llr[74:24]`` at 0.
+* No LLR is -16.
+* The k-th configuration read sampled at the input meets the k-th output
+  word with ``out_type`` high, and the k-th symbol with ``in_frame_start``
+  high meets the k-th word with ``out_frame_start`` high. The distance between
+  the two is the latency of that slot. Every latency must be the same, and
+  ``4*WINDOW + 16`` once ``WINDOW`` has been read. A reset empties both
+  queues, because it discards every slot in flight.
+* A read or frame start that is older than the latency at the end of the run
+  must have reached the output.
+
+A run passes when its last line is ``BENCH PASS``. It fails with
+``BENCH FAIL`` on any mismatch or broken rule, on a missing, empty or
+malformed case file, on stimulus that never asserts reset, and when the
+watchdog expires 1,000 cycles after the end of the case.
+
+Runs
+----
+
+========================  ==============================================================  ===================================
+run                       stimulus                                                        figures
+========================  ==============================================================  ===================================
+``+test=workload``        Sustained traffic in long frames with a few idle slots and      ``window``, ``latency_cycles``,
+                          configuration reads, including a read of ``WINDOW`` and at      ``symbols_per_kcycle``,
+                          least 1,000 consecutive symbol slots. It gives the activity     ``throughput_start_ns``,
+                          for power.                                                      ``throughput_end_ns``, ``cycles``
+``+test=window_edges``    Idle slots and configuration words at positions 0 and           ``cycles``
+                          ``WINDOW - 1`` of many windows, where the acquisition hands
+                          over to the backward recursion.
+``+test=frames``          Frame starts at varied spacing, short frames, symbols before    ``cycles``
+                          the first frame start and after ``FRAME_LENGTH``, changes of
+                          ``FRAME_LENGTH`` inside a frame, reads of ``STATUS`` and
+                          ``DROP_COUNT``.
+``+test=config``          Reads and writes of every register, writes to read-only         ``cycles``
+                          registers, unknown addresses, a read in the slot after a
+                          write, and ``LLR_SCALE`` changes between symbols.
+``+test=reset``           Resets of one cycle and longer in mid-traffic, with a word in   ``cycles``
+                          the first cycle after each reset ends.
+``+test=extremes``        Samples at the ends of the 8-bit range and on constellation     ``cycles``
+                          points, and ``LLR_SCALE`` values from 1 to 15, so that
+                          metrics and LLRs reach their limits.
+========================  ==============================================================  ===================================
+
+Figures
+-------
+
+The workload run prints the figures that the sign-off command reads.
+
+=========================  ===========================================================================
+figure                     how the testbench measures it
+=========================  ===========================================================================
+``window``                 value of the first read of address 0x01 (``WINDOW``) seen at the output.
+                           The run fails if no such read is seen.
+``latency_cycles``         largest latency between a matched input slot and its output word, as
+                           above. It must equal ``4*WINDOW + 16``.
+``symbols_per_kcycle``     LLR words (``out_valid`` high, ``out_type`` low) in the 1,000 output
+                           cycles that follow, one latency later, the first 1,000 slots of the
+                           first run of at least 1,000 consecutive accepted symbol slots. The run
+                           fails if the stimulus has no such run.
+``throughput_start_ns``,   simulation times that bound those 1,000 output cycles. They can serve
+``throughput_end_ns``      as the window for power.
+``cycles``                 length of the case, printed by every run.
+=========================  ===========================================================================
+
+Memory and clock-gate models
+----------------------------
+
+The SRAM models in ``tb/models`` have the pin names, widths and depths of the
+kit's macros and serve the RTL and the gate-level runs alike. On a rising edge
+with ``ce_in`` high, a write replaces the addressed word and ``rd_out`` takes
+that word as it was before the edge. On an edge with ``ce_in`` low,
+``rd_out`` changes to alternating ones and zeros, inverted at each such edge,
+so that a design that uses data from a read it did not enable fails the
+comparison.
+
+``tb/models/asap7_icg.sv`` holds behavioural models of the ASAP7 clock-gate
+cells for your own runs. A latch that is transparent while ``CLK`` is low
+captures ``ENA | SE``, and ``GCLK`` is ``CLK`` and the latch. The sign-off
+command brings its own cell models, so this file is not in ``design.json``.
