@@ -45,7 +45,7 @@
   "model": "model/limonite_model.py",
   "macros": ["fakeram7_128x64", "fakeram7_256x32", "fakeram_32x46"],
   "platform": "asap7",
-  "flow": {"config": "flow/limonite_map/config.tcl", "sdc": ["constraints/limonite_map.func.sdc"]},
+  "flow": {"config": "flow/limonite_map/config.tcl", "sdc": ["constraints/limonite_map.flow.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
