@@ -127,7 +127,7 @@ ci-flow: $(BUILD)/global_place.odb
 
 # Continuous integration: each step runs, and the count decides
 CI_STEPS := \
-  "$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/$(DESIGN).ci" \
+  "$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).ci" \
   "$(MAKE) --no-print-directory ci-flow" \
   "$(SIGNOFF) --early $(BUILD)/global_place.odb" \
   "$(MAKE) --no-print-directory check-floorplan" \
@@ -146,3 +146,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include flow/backend.mk

@@ -2,10 +2,14 @@
 include = "signoff/limonite_map.limits.toml"
 design = "design.json"
 
+# the flow's build folder; -D build=... judges another run of the flow
+[vars]
+build = "build/limonite_map"
+
 [files]
-synth = "build/limonite_map/synth.v"
-odb = "build/limonite_map/final.odb"
-gds = "build/limonite_map/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

@@ -6,4 +6,5 @@ set options {}
 foreach control {Nets/Power Nets/Ground Misc/Instances/Names} {
   lappend options -display_option [list $control false]
 }
-save_image -width 1000 {*}$options $::env(PICTURE)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1000}]
+save_image -width $width {*}$options $::env(PICTURE)

@@ -1,0 +1,292 @@
+Limonite-MAP back end
+=====================
+
+The back end takes the placed ``limonite_map`` database through the clock
+tree, global and detailed routing and one scripted ECO round to the final
+database, GDS and hand-off views. Every stage is an OpenROAD session that runs
+one script of ``flow/limonite_map``, reads the database that the stage before
+saved in ``build/limonite_map`` and saves its own there. The settings of these
+stages are in ``flow/limonite_map/backend_config.tcl``, grouped by stage, and
+the make rules in ``flow/backend.mk``. As in the front of the flow, a stage is
+redone only when the content of one of its inputs changes.
+
+Running the back end
+--------------------
+
+Each stage has a make target, and each target builds the stages before it::
+
+    make finish          # clock tree to final database, DEF, netlist and GDS
+    make views           # hand-off views of the final database
+    make checks          # the project's own checks on the final layout
+
+==================  =============================  ========================  ===================================
+target              script                         saves                     report in build/limonite_map/reports
+==================  =============================  ========================  ===================================
+``cts``             ``cts.tcl``                    ``cts.odb``               ``cts.rpt``, ``cts_skew.rpt``
+``global_route``    ``global_route.tcl``           ``global_route.odb``      ``global_route.rpt``, congestion
+``detail_route``    ``detail_route.tcl``           ``detail_route.odb``      ``detail_route.rpt``, violations
+``eco``             ``eco.tcl``                    ``eco.odb``               ``eco.rpt``
+``finish``          ``finish.tcl``                 ``final.odb`` and more    ``finish.rpt``
+``views``           ``views.tcl``, four sessions   ``views/``                the stage logs
+==================  =============================  ========================  ===================================
+
+OpenROAD runs with 8 threads. Each stage's log is in
+``build/limonite_map/logs`` and its run time is added to
+``reports/stage_times.txt``. On the machine that the flow was written on, the
+whole back end of the 56,000-cell design took about an hour, most of it in
+detailed routing, which needs about 18 GB of memory.
+
+Clock tree
+----------
+
+The tree is built at SS, with the SS and FF libraries loaded and the clock
+wires estimated on M5 (19 ohm/um, against the platform's default of 51
+ohm/um). It is a tree of LVT buffers: ``BUFx16f`` at the root and ``BUFx12f``
+below. Registers are clustered 20 to a leaf buffer within 36 um, which keeps
+the clock-pin slew at SS under 50 ps, against the 60 ps that sign-off allows
+at TT.
+
+The eight SRAM clock pins (25 fF each) are cut from the clock net before the
+tree is built, so that the tree builder makes no separate macro tree for them.
+After the tree, each is joined to the register tree on a ``BUFx12f`` of its
+own, ``clkbuf_INSTANCE``, placed just outside the row halo beside the macro's
+clock pin. That buffer is fed from the net that feeds the register leaf
+buffer nearest the pin, so the SRAM is clocked at the depth of the registers
+around it.
+
+The clock gates are ``ICG`` cells sized in the RTL and barred from repair. The
+tree builder treats them as sinks of a tree of their own and builds a subtree
+below each gate. A gate whose registers see more than 60 ps of clock-pin slew
+is marked ``over`` in ``cts.rpt``, and such a gate is a finding for the RTL's
+gate sizing, since the flow cannot resize it.
+
+Once the tree is built, the stage sets ``::clock_tree_built`` and reads the
+flow's SDC again, so that the port budgets count from the mean clock arrival
+at the registers. It then repairs setup, then hold with a margin of 5 ps at
+SS and FF, and legalises. Each fakeram input needs about 50 ps of hold, so
+most hold buffers stand in the bands that the floorplan keeps free on the pin
+side of each macro.
+
+``cts.rpt`` gives the clock tree at SS twice, right after the tree and after
+repair:
+
+====================  ==================================================================
+row                   contents
+====================  ==================================================================
+``all``               every register: count, least, mean and largest insertion delay,
+                      skew and worst clock-pin slew
+``root``              the registers under no clock gate
+one row per gate      the registers below that gate, named by the gate's instance
+one row per SRAM      the macro's clock arrival and clock-pin slew
+====================  ==================================================================
+
+Routing
+-------
+
+Global routing uses M2 to M7 for signals, with the pins on M1, and M4 to M7
+for the clock. The lower layers keep more of their capacity free (35% on M2,
+30% on M3, 20% on M4 and M5, 15% on M6 and M7) to leave room for detailed
+routing. The stage repairs slew, capacitance, setup and hold on global-route
+parasitics, legalises what moved, and routes those nets again incrementally.
+
+The stage writes the router's congestion report (empty when there is no
+overflow), a picture of the routing congestion,
+``reports/global_route_congestion.png``, and the overflow over the whole core
+and over the register file. The register file's region is the box that holds
+the middle 90% of the centres of ``u_branch_rf``'s cells in each direction, so
+that the few cells placed out beside the recursion units do not stretch it
+over the core.
+
+The stage goes on to detailed routing only with no overflow anywhere, setup
+WNS at SS no worse than -25 ps, no hold violation at SS or FF, and at most 32%
+SLVT cells. Otherwise it stops with the reason and keeps its database as
+``global_route.rejected.odb`` for inspection.
+
+Detailed routing runs on the global routes with 8 threads and at most 64
+iterations, on the same layers. Its violations are in
+``reports/detail_route_drc.rpt``. After the database is saved, the stage
+extracts the routed wires into ``detail_route.spef`` for the ECO. The
+extraction comes last because it drops the router's patches from the
+database in memory.
+
+ECO round
+---------
+
+The ECO stage times the routed database at SS and FF on the extracted
+parasitics and counts slew and capacitance violations and the router's
+markers. When nothing fails, it saves the database unchanged as ``eco.odb``.
+Otherwise it runs one round:
+
+#. Repair slew and capacitance, then setup, then hold with a margin of 2 ps,
+   on the extracted parasitics.
+#. Lock every cell that kept its master and legalise, so that only new and
+   resized cells move.
+#. Remove the wires of every net of a changed or moved cell, of the signal
+   nets of the cells that abut it in its row, and of every net that the
+   router left a violation on.
+#. Route them again, globally and then in detail, with 8 threads.
+
+A new cell can take the access point of a neighbour's pin that the round did
+not touch, and the router then stops with DRT-1231. The stage then removes
+that pin's net as well and routes again, up to four times. Removing the
+abutting cells' nets in step 3 makes that rare.
+
+``eco.rpt`` gives the figures before and after the round. The round removes
+any fill before it starts, so it can also run on a finished database. The
+hold margin is smaller than the 5 ps of the earlier stages, because the round
+should mend only what the extracted wires miss: every new cell costs a
+detailed route of the whole design.
+
+Finishing
+---------
+
+The finish stage fills every row with the LVT decap and filler cells,
+keeping the taps, connects every supply pin and saves:
+
+===================  ===========================================================
+file                 contents
+===================  ===========================================================
+``final.odb``        the final database, named by ``signoff/limonite_map.toml``
+``final.def``        the same layout in DEF
+``final.v``          the final netlist, without taps, fill and decap
+``final.gds``        the layout streamed from the DEF
+``final.spef``       parasitics extracted from the routed wires
+``final.lyt``        the KLayout technology used for streaming
+===================  ===========================================================
+
+The GDS is streamed with the platform's layer map and the platform's cell
+layouts of both flavours, with the cells kept as instances. The platform has
+no layout for the fakeram macros, so they stay empty cells in the GDS, and
+sign-off's decks take them as black boxes, checked by their LEF pins.
+
+The database and the DEF are written before extraction, because extraction
+drops the router's patches. The stage then times SS, TT and FF on the
+extracted wires, reports the clock tree, and estimates the static drop at TT
+without activity. The platform gives M8 and M9 no resistance, so the flow
+sets them to 8.4 and 8.9 mohm per square before any power analysis. This drop
+is a guide only: sign-off computes the drop from the workload's activity with
+2 mW for each SRAM.
+
+Hand-off views
+--------------
+
+``make views`` writes into ``build/limonite_map/views``:
+
+============================  ================================================================
+file                          contents
+============================  ================================================================
+``limonite_map.lef``          abstract, with occupied layers bloated
+``limonite_map.v``            netlist
+``limonite_map.sdc``          the flow's constraints with the tree built, as written by OpenSTA
+``limonite_map_ss.lib``       timing model at SS, likewise ``_tt`` and ``_ff``
+``limonite_map_ss.spef``      parasitics of the routed wires, likewise ``_tt`` and ``_ff``
+============================  ================================================================
+
+Each timing model is written in an OpenROAD session of its own with only its
+corner loaded. With several corners loaded, the fast model would get the slow
+corner's clock-to-output and hide hold misses at the top. The models are
+written from ``limonite_map.model.sdc``, the written SDC without its
+``set_driving_cell`` lines. With a driving cell on the clock port,
+``write_timing_model`` counts that driver into every arc, and the top would
+read hold from the block about 25 ps better than flat timing does. ASAP7 has
+one set of extraction rules, so the three SPEF files hold the same
+parasitics.
+
+The project's own checks
+------------------------
+
+These checks cover what sign-off does not measure. Each prints its progress
+and ends with a ``PASS`` or ``FAIL`` line, and each fails when it cannot run:
+a missing file, a report that it cannot read, or a simulation that does not
+finish. ``make checks`` runs them all.
+
+=========================  ===================================  ============================================================
+target                     script                               passes when
+=========================  ===================================  ============================================================
+``check-scan``             ``scripts/flush_scan_chains``        every chain of the final netlist shifts a pseudo-random
+                                                                pattern out after exactly its stitched length
+``check-reset-x``          ``scripts/check_reset_x.py``         no control output is unknown after reset, in the RTL and in
+                                                                the final netlist
+``check-targets``          ``scripts/check_targets.tcl``        SLVT cells at most 32%, utilization at most 70%, insertion
+                                                                delay at most 400 ps, skew at most 118 ps over all
+                                                                registers and 30 ps under any gate
+``check-register-file``    ``scripts/check_register_file.tcl``  no global-route overflow over the register file, and setup
+                                                                met at SS with 5% OCV in each read-port path group
+``check-clock-slew``       ``scripts/check_clock_slew.py``      every clock-tree pin within the SDC's clock-path transition
+                                                                limit, in every mode and at every corner
+=========================  ===================================  ============================================================
+
+Scan flush
+~~~~~~~~~~
+
+The flush builds the final netlist in Icarus with the SRAM models of
+``tb/models`` and the platform's cell models. The platform ships those only
+under the ``_R`` names, so ``build/limonite_map/sim/cells.v`` is a copy of
+them under the ``_L`` and ``_SL`` names, with a 10 ps delay on every flop
+output so that the zero-delay clock-tree buffers do not race the data. With
+``scan_en`` at 1, the bench shifts an independent pseudo-random sequence into
+each of the 8 chains for the longest chain's length plus 64 cycles. An SDFH
+flop has only QN, so each stage inverts: the bit sent in cycle ``t`` must
+leave a chain of ``L`` flops in cycle ``t + L - 1``, inverted when ``L`` is
+odd. The chain lengths come from the stitching report,
+``reports/scan_chains.rpt``, and must add up to the netlist's scan flops.
+
+Control outputs after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-state simulation runs in Icarus from power-up, with every flop and
+SRAM word unknown, on the RTL and on the final netlist. The SRAM models of
+``tb/models`` leave every word unknown until it is written. The bench replays
+``tests/cases/config.stim.hex``, a reset followed by symbols and configuration
+words, and samples ``out_valid``, ``out_type``, ``out_frame_start`` and
+``scan_out`` where the receiver does, just before each rising edge. Every
+cycle from the first reset edge on must have all of them at 0 or 1.
+``scan_en`` is held at 0, so ``scan_out`` shows the last flop of each chain.
+
+Targets of the layout
+~~~~~~~~~~~~~~~~~~~~~
+
+SLVT cells and utilization are counted as sign-off counts them: standard
+cells without taps, fill, decap and macros, and cells, taps and macros over
+the core. The insertion delay is the clock's late arrival at each register's
+clock pin at SS on the extracted wires. The bars on it are the flow's own
+targets: a tenth of the period over all registers, since the tree builder
+balances the gated branches against the free ones only coarsely and repair
+absorbs the rest, and 30 ps under any one gate, whose registers share a local
+tree. The check lists every gate's figures.
+
+Register file
+~~~~~~~~~~~~~
+
+The overflow comes from the congestion report of the last global route,
+against the register file's region as defined above. The read ports' setup is
+timed at SS on the extracted wires in the functional mode, with the 5% derates
+set again by the check.
+
+Clock-tree slew
+~~~~~~~~~~~~~~~
+
+The check reads the flow's SDC, each sign-off mode's SDC and the files that
+they source for ``set_max_transition -clock_path``. None of them sets one, so
+the check reports that there is no clock-path limit to measure and passes,
+and clock-pin slew is left to sign-off's clocks check (60 ps at TT). When an
+SDC sets such a limit, the check measures, in a session for each limited mode
+and for SS, TT and FF, the slew at every pin of the clock network (buffers,
+gates, muxes and the register and macro clock pins) and fails on any pin over
+the limit or without a slew.
+
+Checks shown to fail
+~~~~~~~~~~~~~~~~~~~~
+
+Each check has a target that plants a bad input in a copy under ``build`` and
+expects the check to fail:
+
+===============================  ===============================================================
+target                           planted fault
+===============================  ===============================================================
+``check-scan-fails``             the first scan flop of the netlist takes its scan input from 0
+``check-reset-x-fails``          the output buffer of ``out_valid`` reads an unknown value
+``check-targets-fails``          every second standard cell swapped to its SLVT twin
+``check-register-file-fails``    one overflowed gcell across the die in the congestion report
+``check-clock-slew-fails``       the functional SDC limits clock-path transition to 5 ps
+===============================  ===============================================================

@@ -1,0 +1,166 @@
+# Limonite-MAP routed ECO
+source flow/limonite_map/config.tcl
+source flow/limonite_map/backend_config.tcl
+source flow/lib/libraries.tcl
+source flow/lib/stage.tcl
+set ::clock_tree_built 1
+open_stage detail_route {SS FF}
+set report [open $build_dir/reports/eco.rpt w]
+set block [ord::get_db_block]
+
+# Time the routed wires, from the parasitics extracted after detailed routing
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/detail_route.spef
+}
+
+# Report timing, electrical violations and router markers, and return the number of problems
+proc eco_figures {channel label violations_file} {
+  note $channel "eco: $label"
+  set problems 0
+  foreach corner {ss ff} {
+    report_path_groups $channel $corner
+    if {[report_hold $channel $corner] < 0} {
+      incr problems
+    }
+  }
+  if {[worst_setup ss] < 0} {
+    incr problems
+  }
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  set markers 0
+  if {[file exists $violations_file]} {
+    set file [open $violations_file]
+    set markers [regexp -all -line {^violation type:} [read $file]]
+    close $file
+  }
+  note $channel "eco: $slews slew and $loads capacitance violations, $markers router violations"
+  return [expr {$problems + $slews + $loads + $markers}]
+}
+set problems [eco_figures $report "before" $build_dir/reports/detail_route_drc.rpt]
+
+# Leave the database as routed when nothing fails
+if {!$problems} {
+  note $report "eco: nothing to repair, database unchanged"
+  close $report
+  file copy -force $build_dir/detail_route.odb $build_dir/eco.odb
+  file copy -force $build_dir/detail_route.spef $build_dir/eco.spef
+  puts "stage eco: saved $build_dir/eco.odb"
+  exit
+}
+
+# Note each cell's master and place before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair on the extracted parasitics, within the routed placement and layers
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_repair_buffer_percent
+
+# Legalise only new and resized cells: lock the others around detailed placement
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    lappend moved $inst
+  }
+}
+set changed [lsort -unique [concat $changed $moved]]
+
+# Reroute every net of a changed cell, the signal nets of the cells that abut it in its row, whose pin access
+# the new neighbour can spoil, and every net that the router left a violation on
+proc reroute_nets_of {inst kinds} {
+  upvar nets nets
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in $kinds} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach [expr {int($eco_neighbour_um * $unit)}]
+set rows {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set nets {}
+set neighbours 0
+foreach inst $changed {
+  reroute_nets_of $inst {SIGNAL CLOCK}
+  set box [$inst getBBox]
+  foreach item [dict get $rows [$box yMin]] {
+    lassign $item x0 x1 other
+    if {$other ne $inst && $x0 <= [$box xMax] + $reach && [$box xMin] - $reach <= $x1 && ![[$other getMaster] isBlock]} {
+      reroute_nets_of $other SIGNAL
+      incr neighbours
+    }
+  }
+}
+if {[file exists $build_dir/reports/detail_route_drc.rpt]} {
+  set file [open $build_dir/reports/detail_route_drc.rpt]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets $name $net
+    }
+  }
+  close $file
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+note $report "eco: [llength $changed] cells changed, $neighbours neighbours, [dict size $nets] nets rerouted"
+global_route -end_incremental
+
+# Route them in detail. A pin that loses its access point to a new neighbour stops the router (DRT-1231):
+# take that pin's net up as well and route again.
+set violations_file $build_dir/reports/eco_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch { detailed_route -output_drc $violations_file -droute_end_iter $droute_end_iteration -verbose 1 } message]} {
+    break
+  }
+  if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin]} {
+    error "eco: detailed routing failed: $message"
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+  note $report "eco: no access point on $inst_name/$pin, rerouting [$net getName] too"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_connect
+check_placement -verbose
+close_stage eco
+
+# Report the result on freshly extracted parasitics, after the database is saved
+extract_wires $build_dir/eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/eco.spef
+}
+eco_figures $report "after" $violations_file
+close $report

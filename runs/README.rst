@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is a run that reached the stage given. Slack is at SS with 5% OCV
+and 35 ps of setup uncertainty, hold is the worst of SS and FF with 8 ps.
+Figures of runs before routing use estimated wires. Every figure that
+touches an SRAM rests on the fakeram's typical-only Liberty and is an
+estimate. The record of each run that decided something is beside this
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - router / DRC
+     - cells, utilization
+     - record
+   * - synthesis, WINDOW 15, 16, 17
+     - 309955a
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 51,202 / 51,914 / 52,564
+     - ``01_synthesis_window.rst``
+   * - placement, density 0.62
+     - before 309955a
+     - detailed placement
+     - +41.9
+     - 0
+     -
+     - 0 (trial)
+     -
+     - 51,382, 53.2%
+     - ``02_placement.rst``
+   * - placement, density 0.70
+     - 309955a
+     - detailed placement
+     - +19.4
+     - 0
+     -
+     - 0 (trial)
+     -
+     - 51,545, 53.5%
+     - ``02_placement.rst``
+   * - back end on the density 0.62 placement
+     - back-end scripts before their commit
+     - routed, filled, GDS
+     - +28.8
+     - 0
+     - -0.8 (FF)
+     - 0
+     - 2 / 0
+     - 56,201, 56.7%
+     - ``03_first_back_end.rst``
+   * - first whole sign-off, on that database
+     - same
+     - sign-off
+     - +24.0
+     - 0
+     - -0.8 (FF)
+     - 0
+     - 2 / 0
+     - 56,201, 56.7%
+     - ``04_first_signoff.rst``
+   * - back end on the density 0.70 placement
+     - this commit
+     - global route, then detailed routing stopped
+     - +14.0
+     - 0
+     - +4.6 (FF)
+     - 0
+     -
+     - 55,775, 56.9%
+     - ``05_route_memory.rst``
