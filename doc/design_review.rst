@@ -26,8 +26,9 @@ plan against the requirements.
        slot of every period as well as on in-frame symbols. Tag and valid flops
        are never gated by their own slot's symbol flag.
      - Bench runs ``window_edges`` (idle slots and configuration words at
-       positions 0 and WINDOW-1) and ``workload`` (one slot in 17), compared
-       bit for bit with the model.
+       positions 0 and WINDOW-1, and early frame starts behind an idle slot)
+       and ``workload`` (one slot in 17), compared bit for bit with the
+       model. Both pass.
    * - R2
      - With ``scan_en`` held at 1 in the flow's shift analysis, no clock edge
        passes the clock gates, so the gated flops get no hold repair on their
@@ -35,7 +36,8 @@ plan against the requirements.
      - serious
      - The flow's SDC leaves ``scan_en`` free. Only the sign-off mode SDCs hold
        it by case analysis.
-     - First full sign-off run, hold in ``shift`` at FF.
+     - First whole sign-off run: shift-mode hold at FF is timed on 11,765
+       endpoints, gated register-file flops included (runs record 04).
    * - R3
      - A fakeram turned by 90 degrees has its M4 pins inside its M4
        obstruction and its M4 supply stripes parallel to the M5 straps, so
@@ -43,8 +45,9 @@ plan against the requirements.
      - serious
      - No macro is turned by 90 degrees. The sample banks stand upright on the
        west edge, mirrored toward the input stage.
-     - Floorplan check in CI (macro orientation), the flow's unconnected-supply
-       check, sign-off's macros and grid checks.
+     - Floorplan check in CI (macro orientation, and a copy with a sample
+       bank turned R90 that it rejects), the flow's unconnected-supply check,
+       sign-off's macros and grid checks (both pass in runs record 04).
    * - R4
      - Symbols before the first frame start would raise ``out_valid`` with
        LLRs built from forward metrics that no frame start has set.
@@ -52,34 +55,43 @@ plan against the requirements.
      - Slots carry an in-frame tag, and a dropped symbol gives ``out_valid``
        low.
      - Bench run ``frames`` (symbols before the first start and after
-       FRAME_LENGTH) and the four-state simulation after reset.
+       FRAME_LENGTH), which passes, and the four-state simulation after reset
+       (``make check-reset-x``).
    * - R5
      - One step of WINDOW adds about 450 cells, not 220, and the reverse-order
        tag store was missing from the size table.
      - minor
      - Size table corrected, WINDOW confirmed by a second synthesis.
-     - First and second synthesis counts by unit in the runs record.
+     - Synthesis counts by unit and at WINDOW 15, 16 and 17 (runs record
+       01). The measured step is about 680 cells, above the corrected 450.
    * - R6
      - An ICGx1 cannot drive a 40-flop register-file entry within the 60 ps
        clock-pin slew, and the platform bars ICGs from repair.
      - minor
      - The RTL sizes each gate for its load, and each SRAM clock pin gets a
        strong leaf buffer.
-     - Sign-off's clocks check on the routed database and the project's
-       clock-slew report by gate.
+     - Every gate is ICGx8DC or ICGx4 for 40 to 80 flops. Worst clock-pin
+       slew 46 ps at SS after the tree, 55 ps in sign-off's clocks check,
+       which passes (runs records 03 and 04).
    * - R7
      - Outputs driven straight from registers fail sign-off's port-buffer
        rule on 78 stream and 8 scan outputs.
      - minor
      - One buffer on every stream and scan port.
-     - Sign-off's electrical check, in the early run in CI and every full run.
+     - Sign-off's electrical check: the port-buffer items pass in the early
+       run in CI and in runs record 04.
    * - S1
      - The shift sign-off SDC holds ``scan_en`` at 1 on every clock gate's test
        enable, which may leave the gated flops without a clock in shift, so
        their scan hold would never be checked.
      - serious
-     - Open: see the shift constraints in the physical design document.
-     - Sign-off's shift-mode hold at FF.
+     - None needed. The sign-off command times ICGs with a mended Liberty
+       arc, so gated flops are clocked in shift with ``scan_en`` held at 1.
+       The case is wrong for this sign-off, though right for the kit's own
+       Liberty (9,298 endpoints unconstrained there).
+     - Runs record 04: the worst shift hold path ends on the scan input of
+       the gated flop ``u_branch_rf.g_entry[17].inverted_q[25]``, and
+       ``constrained`` passes in shift.
    * - S2
      - Uncoded-bit LLRs read from one type of the decided subset give
        confident wrong bits when both types are nearly as likely (all samples
@@ -89,14 +101,15 @@ plan against the requirements.
        over both types of the decided subset, and the type bit from the two
        type metrics.
      - Model self-check on noiseless frames, and the all-zero-sample symbols
-       of the ``extremes`` run.
+       of the ``extremes`` run, which passes on the RTL.
    * - S3
      - Clock-gate drives sized at TT can exceed the 60 ps clock-pin slew at SS,
        and the flow cannot resize ICGs.
      - minor
-     - Gate drives are chosen from SS slews. Clock-pin slew is read at SS
-       straight after clock-tree synthesis.
-     - The project's clock-slew report after the clock tree.
+     - Gate drives were chosen from SS slews (ICGx8DC for most groups).
+       Clock-pin slew is read at SS straight after clock-tree synthesis.
+     - The clock-tree report by gate, read at SS right after the tree:
+       worst 46 ps, no gate over 60 ps (runs record 03).
    * - S4
      - A frame's last symbol at the end of a window, followed by dropped
        symbols, gives the backward unit two loads in one slot (hand-off and
@@ -105,4 +118,4 @@ plan against the requirements.
      - Only in-frame symbols step the recursions, and the frame-last restart
        takes precedence over the hand-off.
      - Bench run ``window_edges`` (a frame ending at every window position,
-       followed by dropped symbols).
+       followed by dropped symbols), which passes.
