@@ -441,3 +441,36 @@ ranges. To print a slot's internal values for comparison with the RTL, run
 The bench cases in ``tests/cases`` are written by
 ``python3 model/make_cases.py``. Regenerate them after any change to the model
 or to ``WINDOW``.
+
+Reset, clocking and test
+------------------------
+
+There is one clock, ``clk``, and no asynchronous input. ``rst_n`` is sampled
+at the clock edge. Every control flip-flop resets synchronously, and every
+clock gate is enabled while ``rst_n`` is low, so one cycle of reset clears
+all of them. One cycle is therefore the minimum reset length. Datapath
+flip-flops and the SRAMs are not reset: every output that depends on them is
+masked by a slot tag, and the tags travel in reset flip-flops.
+
+Clock gates are instances of ``clock_gate`` with ``scan_en`` on the test
+enable. Their drive is chosen in the RTL for the load at the SS corner,
+because the platform bars ICG cells from repair: ICGx8DC for groups of 40 to
+80 flip-flops, ICGx4 and ICGx3 for 24 to 40, and ICGx1 or ICGx2 for a
+configuration register or a tag-store slot.
+
+Scan is full and muxed, with 8 chains from ``scan_in[i]`` to ``scan_out[i]``
+stitched by placement. The scan flip-flop (SDFH) has only an inverted output,
+so every stage inverts the shifted bit.
+
+Physical plan
+-------------
+
+The floorplan, pin order, macro placement, power grid and scan insertion are
+derived in the Limonite-MAP physical design document, and the clock tree,
+routing, finishing and the project's own checks in the Limonite-MAP back-end
+document. Their main figures are a core of 178.686 by 89.370 um at 52%
+utilization, all 132 pins on the south edge, the sample banks mirrored on the
+west edge, the forward banks north of the middle and the reorder banks on the
+east edge, a clock tree built at SS with each SRAM clock pin on its own leaf
+buffer, and a power grid of M1 and M2 rails, M5 and M6 straps and an M8 and
+M9 mesh whose M9 straps are the block's supply pins.
