@@ -148,3 +148,23 @@ clean:
 FORCE:
 
 include flow/backend.mk
+
+# Whole sign-off: every stage to GDS and the views, the sign-off command, the project's own checks
+# and the demonstration that each of them fails on a planted fault
+SIGNOFF_STEPS := \
+  "$(SIGNOFF)" \
+  "$(MAKE) --no-print-directory check-floorplan" \
+  "$(MAKE) --no-print-directory check-floorplan-fails" \
+  "$(MAKE) --no-print-directory checks" \
+  "$(MAKE) --no-print-directory check-scan-fails check-reset-x-fails check-targets-fails check-register-file-fails check-clock-slew-fails"
+
+.PHONY: signoff
+signoff: $(BUILD)/final.odb views
+	@start=$$(date +%s); passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if sh -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: FAILED $$step"; fi; \
+	done; \
+	echo "signoff $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
