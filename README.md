@@ -47,8 +47,9 @@ reason from a report, a review or a failing test.
 
 Closed: the specification and reference model, the full RTL at WINDOW 16,
 the testbench (six runs, all passing, bit for bit with the model), coverage
-and mutants, constraints for both modes, the flow from synthesis to GDS and
-views, the floorplan and scan checks, and CI (`make ci`).
+and mutants, constraints for both modes, the flow from synthesis through routing, fill
+and GDS, the floorplan and scan checks, and CI (`make ci`). The ECO stage and
+the hand-off views are scripted but have not yet run to the end.
 
 Open, each with its figure in `signoff/pending`:
 
