@@ -32,9 +32,10 @@ target              script                         saves                     rep
 
 OpenROAD runs with 8 threads. Each stage's log is in
 ``build/limonite_map/logs`` and its run time is added to
-``reports/stage_times.txt``. On the machine that the flow was written on, the
-whole back end of the 56,000-cell design took about an hour, most of it in
-detailed routing, which needs about 18 GB of memory.
+``reports/stage_times.txt``. On the machine that the flow was written on, with
+other work beside it, the whole back end of the 56,000-cell design took about
+three hours, most of it in detailed routing, which needs about 21 GB of
+memory. Run one detailed routing at a time.
 
 Clock tree
 ----------
@@ -43,8 +44,11 @@ The tree is built at SS, with the SS and FF libraries loaded and the clock
 wires estimated on M5 (19 ohm/um, against the platform's default of 51
 ohm/um). It is a tree of LVT buffers: ``BUFx16f`` at the root and ``BUFx12f``
 below. Registers are clustered 20 to a leaf buffer within 36 um, which keeps
-the clock-pin slew at SS under 50 ps, against the 60 ps that sign-off allows
-at TT.
+the clock-pin slew at SS near 50 ps, against the 60 ps that sign-off allows
+at TT. The trunk gets a buffer at least every 40 um. Without them, one
+``BUFx12f`` drove a dozen leaf buffers across half the core, the slew inside
+the tree reached 170 ps at SS and the skew over all registers was 98 ps. With
+them, the skew is about 48 ps.
 
 The eight SRAM clock pins (25 fF each) are cut from the clock net before the
 tree is built, so that the tree builder makes no separate macro tree for them.
@@ -55,8 +59,8 @@ buffer nearest the pin, so the SRAM is clocked at the depth of the registers
 around it.
 
 The clock gates are ``ICG`` cells sized in the RTL and barred from repair. The
-tree builder treats them as sinks of a tree of their own and builds a subtree
-below each gate. A gate whose registers see more than 60 ps of clock-pin slew
+tree builder treats them as sinks of a tree of their own, apart from the
+tree of the registers under no gate, and builds a subtree below each gate. A gate whose registers see more than 60 ps of clock-pin slew
 is marked ``over`` in ``cts.rpt``, and such a gate is a finding for the RTL's
 gate sizing, since the flow cannot resize it.
 
@@ -78,6 +82,8 @@ row                   contents
 ``root``              the registers under no clock gate
 one row per gate      the registers below that gate, named by the gate's instance
 one row per SRAM      the macro's clock arrival and clock-pin slew
+port registers        the registers on functional port paths, and how far the farthest
+                      is from the mean arrival, which sign-off holds to 5% of the period
 ====================  ==================================================================
 
 Routing
@@ -88,6 +94,11 @@ for the clock. The lower layers keep more of their capacity free (35% on M2,
 30% on M3, 20% on M4 and M5, 15% on M6 and M7) to leave room for detailed
 routing. The stage repairs slew, capacitance, setup and hold on global-route
 parasitics, legalises what moved, and routes those nets again incrementally.
+Slew is repaired with a margin of 10% and hold with a margin of 10 ps. On the
+first routed database the extracted wires took up to 6 ps more slew on the
+long scan-enable nets and 5 ps of hold at FF than the global-route estimate,
+and every repair after detailed routing costs a detailed route of the whole
+design.
 
 The stage writes the router's congestion report (empty when there is no
 overflow), a picture of the routing congestion,
@@ -103,7 +114,10 @@ SLVT cells. Otherwise it stops with the reason and keeps its database as
 ``global_route.rejected.odb`` for inspection.
 
 Detailed routing runs on the global routes with 8 threads and at most 64
-iterations, on the same layers. Its violations are in
+iterations, on the same layers. On the first routed database it took 2.6
+hours and ended with two M4 spacing markers at fakeram output pins
+(``u_sample_delay.bank_data[32]`` and ``u_forward_metric.bank_data[64]``),
+which no later iteration removed. Its violations are in
 ``reports/detail_route_drc.rpt``. After the database is saved, the stage
 extracts the routed wires into ``detail_route.spef`` for the ECO. The
 extraction comes last because it drops the router's patches from the
@@ -126,22 +140,26 @@ Otherwise it runs one round:
    router left a violation on.
 #. Route them again, globally and then in detail, with 8 threads.
 
-A new cell can take the access point of a neighbour's pin that the round did
-not touch, and the router then stops with DRT-1231. The stage then removes
-that pin's net as well and routes again, up to four times. Removing the
-abutting cells' nets in step 3 makes that rare.
+The router can stop in the middle of the round with DRT-1231, a pin without
+an access point among the wires left in place. On the first routed database
+it did so twice, about 40 minutes in, on the scan-enable pin of
+``u_acquisition.branch_q[9]``, a flop that no new cell touched. The stage
+then removes the nets of that cell and of its row neighbours as well and
+routes again, up to four times.
 
 ``eco.rpt`` gives the figures before and after the round. The round removes
 any fill before it starts, so it can also run on a finished database. The
-hold margin is smaller than the 5 ps of the earlier stages, because the round
+hold margin is smaller than those of the earlier stages, because the round
 should mend only what the extracted wires miss: every new cell costs a
 detailed route of the whole design.
 
 Finishing
 ---------
 
-The finish stage fills every row with the LVT decap and filler cells,
-keeping the taps, connects every supply pin and saves:
+The finish stage fills every row with decap and filler cells, keeping the
+taps, connects every supply pin and saves what follows. The gaps are filled
+with the LVT cells, and the SLVT ones serve beside SLVT cells, since the
+placer fills a gap only with cells of its neighbours' implant.
 
 ===================  ===========================================================
 file                 contents
@@ -163,7 +181,8 @@ The database and the DEF are written before extraction, because extraction
 drops the router's patches. The stage then times SS, TT and FF on the
 extracted wires, reports the clock tree, and estimates the static drop at TT
 without activity. The platform gives M8 and M9 no resistance, so the flow
-sets them to 8.4 and 8.9 mohm per square before any power analysis. This drop
+sets them to the extraction rules' 8.4 and 8.9 ohm/um before any power
+analysis. This drop
 is a guide only: sign-off computes the drop from the workload's activity with
 2 mW for each SRAM.
 
@@ -273,7 +292,11 @@ and clock-pin slew is left to sign-off's clocks check (60 ps at TT). When an
 SDC sets such a limit, the check measures, in a session for each limited mode
 and for SS, TT and FF, the slew at every pin of the clock network (buffers,
 gates, muxes and the register and macro clock pins) and fails on any pin over
-the limit or without a slew.
+the limit or without a slew. With a planted 5 ps limit it measured 7,745
+pins of the tree in the functional mode at SS. Note that the slew inside the
+tree is higher than at the clock pins: before the trunk was buffered it
+reached 170 ps at the inputs of the leaf buffers and of the SRAM clock
+buffers at SS.
 
 Checks shown to fail
 ~~~~~~~~~~~~~~~~~~~~

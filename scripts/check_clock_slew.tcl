@@ -30,29 +30,41 @@ foreach pin [all_registers -clock_pins] {
 set seen {}
 set pins {}
 set queue {}
+set block [ord::get_db_block]
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
-    lappend queue $source
+    set port [$block findBTerm [get_full_name $source]]
+    if {$port ne "NULL"} {
+      lappend queue [get_nets [[$port getNet] getName]]
+    } else {
+      lappend pins $source
+      lappend queue [get_nets -of_objects $source]
+    }
   }
 }
 while {[llength $queue]} {
-  set queue [lassign $queue driver]
-  foreach net [get_nets -quiet -of_objects $driver] {
-    foreach pin [get_pins -quiet -of_objects $net] {
-      set name [get_full_name $pin]
-      if {[dict exists $seen $name]} continue
-      dict set seen $name 1
-      lappend pins $pin
-      if {[get_property $pin direction] ne "input" || [dict exists $sinks $name]} continue
-      foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction==output"] {
-        if {![dict exists $seen [get_full_name $output]]} {
-          dict set seen [get_full_name $output] 1
-          lappend pins $output
-          lappend queue $output
+  set queue [lassign $queue net]
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    lappend pins $pin
+    if {[get_property $pin direction] ne "input" || [dict exists $sinks $name]} continue
+    foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction==output"] {
+      if {![dict exists $seen [get_full_name $output]]} {
+        dict set seen [get_full_name $output] 1
+        lappend pins $output
+        set next [get_nets -quiet -of_objects $output]
+        if {$next ne ""} {
+          lappend queue $next
         }
       }
     }
   }
+}
+if {![llength $pins]} {
+  puts "clock_slew: no clock network found"
+  exit 1
 }
 
 # Read each pin's slew and hold it to the limit

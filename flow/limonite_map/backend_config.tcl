@@ -5,6 +5,7 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter_um 36
+set cts_buffer_distance_um 40
 set clock_pin_slew_limit_ps 60
 set macro_clock_pin clk
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
@@ -19,6 +20,8 @@ set clock_gate_skew_limit_ps 30
 set routing_adjustment {M2 0.35 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 set register_file_pattern u_branch_rf.*
 set route_setup_tolerance_ps 25
+set route_hold_margin_ps 10
+set route_slew_margin_percent 10
 set route_hold_tolerance_ps 0
 
 # detailed routing

@@ -20,11 +20,12 @@ foreach inst [$block getInsts] {
 }
 note $report "clock: [llength $macro_clocks] SRAM clock pins cut before the tree"
 
-# Build the tree at SS, through the clock gates, with wires estimated on M5
+# Build the tree at SS, through the clock gates, with wires estimated on M5 and buffers along long trunk wires
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter_um -dont_use_dummy_load -repair_clock_nets
+  -sink_clustering_max_diameter $cts_cluster_diameter_um -distance_between_buffers $cts_buffer_distance_um \
+  -dont_use_dummy_load -repair_clock_nets
 
 # Find the leaf buffers below a net that clock registers, without passing a clock gate
 proc register_leaves {net} {

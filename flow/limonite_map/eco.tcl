@@ -137,21 +137,33 @@ dict for {name net} $nets {
 note $report "eco: [llength $changed] cells changed, $neighbours neighbours, [dict size $nets] nets rerouted"
 global_route -end_incremental
 
-# Route them in detail. A pin that loses its access point to a new neighbour stops the router (DRT-1231):
-# take that pin's net up as well and route again.
+# Route them in detail. A pin can lose its access point among the wires left in place, and the router then
+# stops (DRT-1231): take up the nets of that cell and of its row neighbours as well, and route again.
 set violations_file $build_dir/reports/eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch { detailed_route -output_drc $violations_file -droute_end_iter $droute_end_iteration -verbose 1 } message]} {
+  set command [list detailed_route -output_drc $violations_file -droute_end_iter $droute_end_iteration -verbose 1]
+  if {![catch { tee -variable route_log $command } message]} {
     break
   }
-  if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin]} {
+  if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin]} {
     error "eco: detailed routing failed: $message"
   }
-  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
-  note $report "eco: no access point on $inst_name/$pin, rerouting [$net getName] too"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set inst [$block findInst $inst_name]
+  set nets {}
+  reroute_nets_of $inst {SIGNAL CLOCK}
+  set box [$inst getBBox]
+  foreach item [dict get $rows [$box yMin]] {
+    lassign $item x0 x1 other
+    if {$other ne $inst && $x0 <= [$box xMax] + $reach && [$box xMin] - $reach <= $x1 && ![[$other getMaster] isBlock]} {
+      reroute_nets_of $other SIGNAL
+    }
   }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  note $report "eco: no access point on $inst_name/$pin, rerouting [dict size $nets] more nets"
 }
 global_connect
 check_placement -verbose

@@ -18,15 +18,17 @@ dict for {layer adjustment} $routing_adjustment {
 file delete -force $congestion
 global_route -congestion_report_file $congestion -allow_congestion -verbose
 
-# Repair slew and capacitance, then timing, with global-route parasitics, legalising and rerouting what moved
+# Repair slew and capacitance, then timing, with global-route parasitics, legalising and rerouting what moved.
+# Keep margins on slew and hold: the routed wires took up to 6 ps more slew on the long scan-enable nets and
+# 5 ps of hold at FF, and each repair after detailed routing costs a detailed route of the whole design.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $route_slew_margin_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_repair_buffer_percent
+repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $hold_repair_buffer_percent
 global_route -start_incremental
 detailed_placement
 file delete -force $congestion

@@ -29,6 +29,7 @@ if {$view eq "abstract"} {
 
 # Timing model of one corner, in a session with only that corner loaded: with several, the fast
 # model gets the slow clock-to-output and hides hold at the top
+set view [string toupper $view]
 if {$view ni $view_corners} {
   error "views: VIEW is $view, not abstract or one of $view_corners"
 }
