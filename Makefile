@@ -7,6 +7,7 @@ LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
 OPENROAD_THREADS := 8
+ROUTE_THREADS := 12
 YOSYS_THREADS := 4
 SIGNOFF_CORES := 8
 
@@ -20,6 +21,7 @@ export FLOW_HOME RTL_FILES YOSYS_THREADS
 export BUILD_DIR := $(BUILD)
 
 OPENROAD := openroad -no_init -no_splash -threads $(OPENROAD_THREADS) -exit
+OPENROAD_ROUTE := openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 YOSYS := yosys -q
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES)
 

@@ -30,7 +30,8 @@ target              script                         saves                     rep
 ``views``           ``views.tcl``, four sessions   ``views/``                the stage logs
 ==================  =============================  ========================  ===================================
 
-OpenROAD runs with 8 threads. Each stage's log is in
+OpenROAD runs with 8 threads, and with 12 for detailed routing and the ECO,
+which run alone. Each stage's log is in
 ``build/limonite_map/logs`` and its run time is added to
 ``reports/stage_times.txt``. On the machine that the flow was written on, with
 other work beside it, the whole back end of the 56,000-cell design took about
@@ -90,9 +91,13 @@ Routing
 -------
 
 Global routing uses M2 to M7 for signals, with the pins on M1, and M4 to M7
-for the clock. The lower layers keep more of their capacity free (35% on M2,
-30% on M3, 20% on M4 and M5, 15% on M6 and M7) to leave room for detailed
-routing. The stage repairs slew, capacitance, setup and hold on global-route
+for the clock. The lower layers keep more of their capacity free (55% on M2,
+45% on M3, 30% on M4, 15% on M5 and 10% on M6 and M7) to leave room for
+detailed routing. With the earlier 35% and 30% on M2 and M3, M2 was half full
+and M5 to M7 nearly empty (6%, 13% and 0.2% of their capacity), and detailed
+routing met 18,000 violations in its first iteration and took over two hours.
+On the same clock tree the higher adjustments moved a quarter of the M2
+demand up to M4 to M6, with no overflow and 5 ps less setup slack at SS. The stage repairs slew, capacitance, setup and hold on global-route
 parasitics, legalises what moved, and routes those nets again incrementally.
 Slew is repaired with a margin of 10% and hold with a margin of 10 ps. On the
 first routed database the extracted wires took up to 6 ps more slew on the
@@ -113,11 +118,12 @@ WNS at SS no worse than -25 ps, no hold violation at SS or FF, and at most 32%
 SLVT cells. Otherwise it stops with the reason and keeps its database as
 ``global_route.rejected.odb`` for inspection.
 
-Detailed routing runs on the global routes with 8 threads and at most 64
+Detailed routing runs on the global routes with 12 threads and at most 64
 iterations, on the same layers. On the first routed database it took 2.6
-hours and ended with two M4 spacing markers at fakeram output pins
-(``u_sample_delay.bank_data[32]`` and ``u_forward_metric.bank_data[64]``),
-which no later iteration removed. Its violations are in
+hours with 8 threads and ended with two M4 spacing markers at fakeram output
+pins (``u_sample_delay.bank_data[32]`` and ``u_forward_metric.bank_data[64]``),
+which no later iteration removed. They lay where two banks abutted, and the
+banks are now stacked with a gap. Its violations are in
 ``reports/detail_route_drc.rpt``. After the database is saved, the stage
 extracts the routed wires into ``detail_route.spef`` for the ECO. The
 extraction comes last because it drops the router's patches from the
@@ -138,7 +144,7 @@ Otherwise it runs one round:
 #. Remove the wires of every net of a changed or moved cell, of the signal
    nets of the cells that abut it in its row, and of every net that the
    router left a violation on.
-#. Route them again, globally and then in detail, with 8 threads.
+#. Route them again, globally and then in detail.
 
 The router can stop in the middle of the round with DRT-1231, a pin without
 an access point among the wires left in place. On the first routed database

@@ -97,23 +97,27 @@ M4 stripes, which an M5 strap can only cross when the macro is upright.
 ==========================================  ===============  ======  ===================  ==================================
 instances                                   macro            orient  lower left (core)    reason
 ==========================================  ===============  ======  ===================  ==================================
-``u_sample_delay.u_sample_bank0`` and       fakeram7_256x32  MY      0, 47.35 and 5.35    stacked on the west edge from the
+``u_sample_delay.u_sample_bank0`` and       fakeram7_256x32  MY      0, 47.35 and 4.39    stacked on the west edge from the
 ``1``                                                                                     north, pins facing the input stage
 ``u_forward_metric.u_forward_bank0`` and    fakeram7_128x64  R0      100.06, 67.75 and    stacked from the north edge at 56%
-``1``                                                                46.15                of the width, pins facing the
+``1``                                                                45.19                of the width, pins facing the
                                                                                           forward unit to their west
 ``u_reorder.u_reorder_bank0`` to ``3``      fakeram_32x46    R0      172.61, 14.04 to     stacked on the east edge above the
-                                                                     47.74                pin band, pins facing the combiner
+                                                                     50.62                pin band, pins facing the combiner
 ==========================================  ===============  ======  ===================  ==================================
 
-Heights are snapped to the 0.048 um pitch of the macros' M4 pin tracks. The
+Heights are snapped to the 0.048 um pitch of the macros' M4 pin tracks.
+Stacked macros are 0.96 um apart. When they abutted, the router left an M4
+spacing marker at the top pin of each lower bank (``rd_out`` bit 0 of
+``u_sample_bank1`` and ``u_forward_bank1``), between its wire and the
+obstruction of the bank above, in every one of 64 iterations. The
 macros obey these rules, which ``scripts/check_floorplan.tcl`` checks:
 
 - Every macro is inside the core, and along the rows it is flush with the
   core edge or at least 14 um from it and from other macros, so that no short
   row segment loses its taps.
 - No macro lies in the 14 um pin band above the south edge where pins are.
-  The sample bank stack (84 um) leaves 5.35 um below it, west of the first
+  The sample bank stack (84.96 um) leaves 4.39 um below it, west of the first
   pin.
 - Rows are cut 2 um around every macro, which keeps its pins and grid
   connections reachable.
@@ -160,16 +164,37 @@ layer    direction  width (um)   pitch     role
 M1, M2   H          0.018        0.54      rails on every row
 M5       V          0.12         5.4       the platform's straps
 M6       H          0.288        5.4       the platform's straps
-M7       V          0.544        21.6      ties M6 to M8, which run the same way
-M8       H          1.6          21.6      mesh
-M9       V          1.6          21.6      mesh and block pins
+M7       V          0.544        10.8      ties M6 to M8
+M8       H          1.6          10.8      mesh
+M9       V          1.6          10.8      mesh and block pins
 =======  =========  ===========  ========  ====================================
 
 Via arrays from M6 to M7 and from M7 to M8 use a cut pitch of 0.078 um, and
 from M8 to M9 one of 0.114 um, because pdngen's default spacing breaks the
-deck's cut spacing there. Each SRAM has a macro grid that ties its M4 supply
-stripes to the M5 straps crossing it. Every fakeram is at least 6.08 um wide,
-so at least one VDD and one VSS strap of the 5.4 um pitch cross each macro.
+deck's cut spacing there. The M9 straps start 1.35 um from the west core
+edge, so that the last VDD and VSS pair lies over the reorder banks at the
+east edge. Each SRAM has a macro grid that ties its M4 supply stripes to the
+M5 straps crossing it. Every fakeram is at least 6.08 um wide, so at least one
+VDD and one VSS strap of the 5.4 um pitch cross each macro.
+
+The reorder banks get M5 stripes at a 1.08 um pitch and M6 stripes at a
+2.16 um pitch of their own, tied to the M7 straps above them. With only the
+core straps, the first whole sign-off run measured 7.44% of static drop on
+VDD and 3.71% on VSS, all of it at these banks: the east-most VDD M9 strap
+was 13 um away, and each bank's current reached the grid through a single M5
+strap and M4 stripes of 5 ohm/um. The flow's own analysis on the placed
+database, with 2 mW for each SRAM and an activity of 0.2 (34 mW in all), gave
+these worst drops:
+
+========================================  ==========  ==========
+grid                                      VDD         VSS
+========================================  ==========  ==========
+M7 to M9 at 21.6 um, macro ties only      7.03%       3.57%
+M7 to M9 at 10.8 um                       3.91%       2.21%
+and the reorder banks' own M5 and M6      0.93%       1.54%
+========================================  ==========  ==========
+
+Signals keep M5 to M7 over the other banks.
 
 The platform gives M8 and M9 no resistance, so the flow sets them to the
 extraction rules' 8.4e-3 and 8.9e-3 ohm/um for its own power analysis. The

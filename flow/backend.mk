@@ -36,13 +36,13 @@ $(BUILD)/global_route.odb: $(BUILD)/global_route.digest
 $(BUILD)/detail_route.digest: $(BUILD)/global_route.odb FORCE
 	$(call digest,$(DETAIL_ROUTE_INPUTS),$(TOOLS))
 $(BUILD)/detail_route.odb: $(BUILD)/detail_route.digest
-	$(call stage,detail_route,$(OPENROAD) $(FLOW)/detail_route.tcl)
+	$(call stage,detail_route,$(OPENROAD_ROUTE) $(FLOW)/detail_route.tcl)
 $(BUILD)/detail_route.spef: $(BUILD)/detail_route.odb
 
 $(BUILD)/eco.digest: $(BUILD)/detail_route.odb FORCE
 	$(call digest,$(ECO_INPUTS),$(TOOLS))
 $(BUILD)/eco.odb: $(BUILD)/eco.digest
-	$(call stage,eco,$(OPENROAD) $(FLOW)/eco.tcl)
+	$(call stage,eco,$(OPENROAD_ROUTE) $(FLOW)/eco.tcl)
 
 $(BUILD)/final.digest: $(BUILD)/eco.odb FORCE
 	$(call digest,$(FINISH_INPUTS),$(TOOLS) $(shell klayout -v))

@@ -17,7 +17,7 @@ set clock_skew_limit_ps 118
 set clock_gate_skew_limit_ps 30
 
 # global routing
-set routing_adjustment {M2 0.35 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+set routing_adjustment {M2 0.55 M3 0.45 M4 0.3 M5 0.15 M6 0.1 M7 0.1}
 set register_file_pattern u_branch_rf.*
 set route_setup_tolerance_ps 25
 set route_hold_margin_ps 10

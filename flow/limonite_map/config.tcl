@@ -48,6 +48,7 @@ set pin_margin_east_um 1.0
 set pin_band_um 14.0
 set forward_bank_x_share 0.56
 set macro_row_halo_um 2.0
+set macro_stack_gap_um 0.96
 set macro_edge_gap_um 14.0
 set macro_pin_pitch_um 0.048
 set hold_buffer BUFx2_ASAP7_75t_L
@@ -61,7 +62,9 @@ set scan_chains 8
 set scan_column_um 5.0
 
 # power grid
-set strap_pitch_um 21.6
+set strap_pitch_um 10.8
+set strap_m9_offset_um 1.35
+set dense_grid_master fakeram_32x46
 set strap_m7_um 0.544
 set strap_top_um 1.6
 set grid_cut_pitch {M6 0.078 M7 0.078 M8 0.114}

@@ -141,14 +141,22 @@ global_route -end_incremental
 # stops (DRT-1231): take up the nets of that cell and of its row neighbours as well, and route again.
 set violations_file $build_dir/reports/eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
+  set route_log ""
   set command [list detailed_route -output_drc $violations_file -droute_end_iter $droute_end_iteration -verbose 1]
   if {![catch { tee -variable route_log $command } message]} {
     break
   }
-  if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin]} {
+  if {$attempt >= $eco_route_attempts ||
+      ![regexp {Pin (\S+)/(\S+) does not have access point} "$route_log\n$message" -> inst_name pin]} {
     error "eco: detailed routing failed: $message"
   }
   set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: detailed routing failed on $inst_name/$pin, an instance that the database does not hold"
+  }
   set nets {}
   reroute_nets_of $inst {SIGNAL CLOCK}
   set box [$inst getBBox]

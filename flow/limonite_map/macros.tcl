@@ -37,20 +37,22 @@ proc master_size {master} {
   return [list [expr {[$cell getWidth] / double($unit)}] [expr {[$cell getHeight] / double($unit)}]]
 }
 
-# Sample banks: upright and stacked on the west edge from the north, mirrored so that their pins face the input stage
+# Sample banks: upright and stacked on the west edge from the north, mirrored so that their pins face the input stage.
+# Stacked banks keep a gap, because a pin wire at the corner of one bank otherwise breaks M4 spacing to the
+# obstruction of the next.
 lassign [master_size fakeram7_256x32] width height
-set top $core_y1
+set top [expr {$core_y1 + $macro_stack_gap_um}]
 foreach inst [instances_of fakeram7_256x32] {
-  set top [on_pin_tracks [expr {$top - $height}] down]
+  set top [on_pin_tracks [expr {$top - $macro_stack_gap_um - $height}] down]
   place_macro -macro_name [$inst getName] -location [list $core_x0 $top] -orientation MY
 }
 
 # Forward banks: stacked from the north edge east of the forward unit, pins facing it
 lassign [master_size fakeram7_128x64] width height
 set west [expr {$core_x0 + $forward_bank_x_share * ($core_x1 - $core_x0)}]
-set top $core_y1
+set top [expr {$core_y1 + $macro_stack_gap_um}]
 foreach inst [instances_of fakeram7_128x64] {
-  set top [on_pin_tracks [expr {$top - $height}] down]
+  set top [on_pin_tracks [expr {$top - $macro_stack_gap_um - $height}] down]
   place_macro -macro_name [$inst getName] -location [list $west $top] -orientation R0
 }
 
@@ -59,7 +61,7 @@ lassign [master_size fakeram_32x46] width height
 set bottom [on_pin_tracks [expr {$core_y0 + $pin_band_um}] up]
 foreach inst [instances_of fakeram_32x46] {
   place_macro -macro_name [$inst getName] -location [list [expr {$core_x1 - $width}] $bottom] -orientation R0
-  set bottom [on_pin_tracks [expr {$bottom + $height}] up]
+  set bottom [on_pin_tracks [expr {$bottom + $height + $macro_stack_gap_um}] up]
 }
 
 # Fix them and check that they lie in the core, unturned and apart
