@@ -161,7 +161,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory check-scan-fails check-reset-x-fails check-targets-fails check-register-file-fails check-clock-slew-fails"
 
 .PHONY: signoff
-signoff: $(BUILD)/final.odb views
+signoff: $(BUILD)/final.odb views runs/$(DESIGN).route.png
 	@start=$$(date +%s); passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \

@@ -11,7 +11,7 @@ VIEWS := $(BUILD)/views
 SIM := $(BUILD)/sim
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 
-.PHONY: cts global_route detail_route eco finish views checks \
+.PHONY: cts global_route detail_route eco finish views route-picture checks \
   check-scan check-scan-fails check-reset-x check-reset-x-fails check-targets check-targets-fails \
   check-register-file check-register-file-fails check-clock-slew check-clock-slew-fails
 
@@ -49,6 +49,11 @@ $(BUILD)/final.digest: $(BUILD)/eco.odb FORCE
 $(BUILD)/final.odb: $(BUILD)/final.digest
 	$(call stage,finish,$(OPENROAD) $(FLOW)/finish.tcl)
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/final.spef: $(BUILD)/final.odb
+
+# Routed layout picture for the records, without the supply grid
+route-picture: runs/$(DESIGN).route.png
+runs/$(DESIGN).route.png: $(BUILD)/final.odb flow/lib/picture.tcl
+	$(call stage,route_picture,QT_QPA_PLATFORM=offscreen PICTURE=$@ DATABASE=$< $(OPENROAD) flow/lib/picture.tcl)
 
 # Hand-off views: abstract, netlist and SDC, then one session for each corner's timing model
 $(BUILD)/views.digest: $(BUILD)/final.odb FORCE

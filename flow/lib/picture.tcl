@@ -1,4 +1,4 @@
-# Placement picture, drawn off-screen
+# Layout picture, drawn off-screen
 read_db $::env(DATABASE)
 
 # Show cells, macros and pins without the grid
