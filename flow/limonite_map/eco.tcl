@@ -13,18 +13,27 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/detail_route.spef
 }
 
-# Report timing, electrical violations and router markers, and return the number of problems
+# Report timing, electrical violations and router markers, and return the number of problems. Sign-off holds
+# scan_en at 0 in the functional mode and at 1 in shift, so scan_en's own paths, which the flow SDC leaves free
+# for the hold repair before routing, are timed in neither. Judge each state, and setup in the functional one.
 proc eco_figures {channel label violations_file} {
   note $channel "eco: $label"
   set problems 0
-  foreach corner {ss ff} {
-    report_path_groups $channel $corner
-    if {[report_hold $channel $corner] < 0} {
+  foreach {state value} {functional 0 shift 1} {
+    set_case_analysis $value [get_ports scan_en]
+    note $channel "eco: scan_en at $value ($state)"
+    foreach corner {ss ff} {
+      if {$state eq "functional"} {
+        report_path_groups $channel $corner
+      }
+      if {[report_hold $channel $corner] < 0} {
+        incr problems
+      }
+    }
+    if {$state eq "functional" && [worst_setup ss] < 0} {
       incr problems
     }
-  }
-  if {[worst_setup ss] < 0} {
-    incr problems
+    unset_case_analysis [get_ports scan_en]
   }
   set slews [sta::max_slew_violation_count]
   set loads [sta::max_capacitance_violation_count]
@@ -60,8 +69,14 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent
-repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_repair_buffer_percent
+foreach value {0 1} {
+  set_case_analysis $value [get_ports scan_en]
+  if {$value == 0} {
+    repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_repair_buffer_percent
+  unset_case_analysis [get_ports scan_en]
+}
 
 # Legalise only new and resized cells: lock the others around detailed placement
 set changed {}
