@@ -134,8 +134,14 @@ ECO round
 
 The ECO stage times the routed database at SS and FF on the extracted
 parasitics and counts slew and capacitance violations and the router's
-markers. When nothing fails, it saves the database unchanged as ``eco.odb``.
-Otherwise it runs one round:
+markers. It times hold twice, with ``scan_en`` held at 0 and at 1, and setup
+with it at 0, because sign-off holds ``scan_en`` so in its functional and
+shift modes. The paths from ``scan_en`` to the SE pins, which the flow SDC
+leaves free for the hold repair before routing, are timed in neither mode. On
+the first routed database of the committed flow the only hold miss at FF
+(-1.6 ps) was such a path. When nothing fails, the stage saves the database
+unchanged as ``eco.odb``. Otherwise it runs one round, in each of the two
+states where timing is involved:
 
 #. Repair slew and capacitance, then setup, then hold with a margin of 2 ps,
    on the extracted parasitics.
@@ -147,11 +153,14 @@ Otherwise it runs one round:
 #. Route them again, globally and then in detail.
 
 The router can stop in the middle of the round with DRT-1231, a pin without
-an access point among the wires left in place. On the first routed database
-it did so twice, about 40 minutes in, on the scan-enable pin of
-``u_acquisition.branch_q[9]``, a flop that no new cell touched. The stage
-then removes the nets of that cell and of its row neighbours as well and
-routes again, up to four times.
+an access point among the wires left in place. The stage then removes the
+nets of that cell and of its row neighbours as well and routes again, up to
+four times. Note that a round is expensive on this design. Before the stage
+judged hold in the sign-off states, it repaired the ``scan_en`` path above
+with five hold buffers and 33 rerouted nets. The router then met about 1,000
+M1 and M2 spacing violations over the whole die in each iteration, 16 minutes
+an iteration with 12 threads, and stopped on DRT-1231 at the SE pins of two
+flops that no new cell touched. That round was stopped after 40 minutes.
 
 ``eco.rpt`` gives the figures before and after the round. The round removes
 any fill before it starts, so it can also run on a finished database. The

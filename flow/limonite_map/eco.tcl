@@ -52,8 +52,10 @@ set problems [eco_figures $report "before" $build_dir/reports/detail_route_drc.r
 if {!$problems} {
   note $report "eco: nothing to repair, database unchanged"
   close $report
-  file copy -force $build_dir/detail_route.odb $build_dir/eco.odb
-  file copy -force $build_dir/detail_route.spef $build_dir/eco.spef
+  foreach {from to} [list detail_route.odb eco.odb detail_route.spef eco.spef] {
+    file copy -force $build_dir/$from $build_dir/$to
+    file mtime $build_dir/$to [clock seconds]
+  }
   puts "stage eco: saved $build_dir/eco.odb"
   exit
 }

@@ -49,6 +49,16 @@ foreach corner {ss tt ff} {
   report_path_groups $report $corner
   report_hold $report $corner
 }
+
+# Hold as sign-off times it, with scan_en held as each mode holds it
+foreach {state value} {functional 0 shift 1} {
+  set_case_analysis $value [get_ports scan_en]
+  note $report "scan_en at $value ($state)"
+  foreach corner {ss tt ff} {
+    report_hold $report $corner
+  }
+  unset_case_analysis [get_ports scan_en]
+}
 note $report "electrical: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 note $report "clock tree at the slowest corner"
 report_clock_tree $report

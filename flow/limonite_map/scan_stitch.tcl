@@ -30,7 +30,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set part [lrange $strip [expr {$column * [llength $strip] / $columns}] [expr {($column + 1) * [llength $strip] / $columns - 1}]]
     lappend order {*}[lsort -integer -index 2 [expr {$column % 2 ? "-decreasing" : "-increasing"}] $part]
   }
-  lappend chains [lmap flop $order { lindex $flop 0 }]
+  set order [lmap flop $order { lindex $flop 0 }]
+
+  # End the chain on the last flop with an active-low synchronous reset (rst_n), so that scan_out is known from
+  # reset. A data flop at the end stays unknown until the SRAM data behind it is written. Synthesis also names
+  # flops with other constant loads as resettable (_SDFF_PP1_ on a subset metric), so only _PN flops serve.
+  set last [llength $order]
+  while {[incr last -1] >= 0 && ![regexp {\$_SDFFC?E?_PN} [[lindex $order $last] getName]]} {}
+  if {$last < 0} {
+    error "scan: chain $chain has no flop with a reset to end on"
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+  lappend chains $order
 }
 
 # Free the scan outputs from the constant that the RTL ties them to
