@@ -37,7 +37,11 @@ plan against the requirements.
      - The flow's SDC leaves ``scan_en`` free. Only the sign-off mode SDCs hold
        it by case analysis.
      - First whole sign-off run: shift-mode hold at FF is timed on 11,765
-       endpoints, gated register-file flops included (runs record 04).
+       endpoints, gated register-file flops included (runs record 04). In the
+       complete run of the committed flow, shift hold is timed on 11,765
+       endpoints at FF and passes at SS and TT (+4.5 and +6.0 ps). At FF it
+       misses by 6.5 ps on three fakeram inputs, the same paths as in the
+       functional mode, before the ECO round (runs record 06).
    * - R3
      - A fakeram turned by 90 degrees has its M4 pins inside its M4
        obstruction and its M4 supply stripes parallel to the M5 straps, so
@@ -72,7 +76,9 @@ plan against the requirements.
        strong leaf buffer.
      - Every gate is ICGx8DC or ICGx4 for 40 to 80 flops. Worst clock-pin
        slew 46 ps at SS after the tree, 55 ps in sign-off's clocks check,
-       which passes (runs records 03 and 04).
+       which passes (runs records 03 and 04). In the complete runs of the
+       committed flow the clocks check passes with 45.7 and 47.3 ps at TT
+       (runs record 06).
    * - R7
      - Outputs driven straight from registers fail sign-off's port-buffer
        rule on 78 stream and 8 scan outputs.

@@ -215,6 +215,16 @@ RTL's constant on ``scan_out`` is removed, and chain *i* runs from
 ``scan_in[i]`` to ``scan_out[i]``. SDFH has only QN, so every chain inverts.
 No chain ends on a synchroniser, since the design has none.
 
+The last flop of each chain is the last one in the walk that synthesis names
+as a flop with an active-low synchronous reset (``$_SDFF_PN``,
+``$_SDFFE_PN``), moved to the end of the chain. ``scan_out`` then has a known
+value from the first cycle after reset, which the four-state reset check
+requires. A chain that ended on a combiner data flop left ``scan_out[6]``
+unknown for 79 cycles, until data from the unwritten SRAMs was replaced. The
+``_PP`` names do not serve, because synthesis also gives them to data flops
+that load a constant under some condition (``u_subset_metric.entry_q``, whose
+end of chain 0 was unknown in the first cycle).
+
 With the RTL at the time of writing the chains hold 699 or 700 of the 5,597
 scan flops each. A scan flop's clock comes through one of 183 clock gates for
 5,145 of them.

@@ -81,3 +81,23 @@ table.
      -
      - 55,775, 56.9%
      - ``05_route_memory.rst``
+   * - committed back end, first complete ``make signoff``
+     - 6208e8f
+     - sign-off (PASS), own reset check failed
+     - +42.6
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0 / 0
+     - 56,620, 56.9%
+     - ``06_complete_signoff.rst``
+   * - committed back end, chains ending on reset flops
+     - 32a20dd
+     - sign-off and own checks, on the database before the ECO round
+     - +39.7
+     - 0
+     - -6.5 (FF)
+     - 0
+     - 0 / 0
+     - 56,766, 57.0%
+     - ``06_complete_signoff.rst``
