@@ -55,3 +55,9 @@ min = 1000
 figure = "latency_beyond_windows"
 value = "bench_latency_cycles - 4 * bench_window"
 max = 20
+
+# outline fixed at RTL freeze: 2:1 core at 52% utilization, die 180.846 x 91.530 um
+[[goal]]
+figure = "die_area_um2"
+min = 16550
+max = 16556
