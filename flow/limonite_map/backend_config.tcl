@@ -20,7 +20,9 @@ set clock_gate_skew_limit_ps 30
 set routing_adjustment {M2 0.55 M3 0.45 M4 0.3 M5 0.15 M6 0.1 M7 0.1}
 set register_file_pattern u_branch_rf.*
 set route_setup_tolerance_ps 25
-set route_hold_margin_ps 10
+set route_hold_margin_ps 15
+set clock_hold_uncertainty_ps 8
+set macro_hold_margin_ps 25
 set route_slew_margin_percent 10
 set route_hold_tolerance_ps 0
 
@@ -29,8 +31,6 @@ set droute_end_iteration 64
 
 # ECO round
 set eco_hold_margin_ps 2
-set eco_neighbour_um 0.3
-set eco_route_attempts 4
 
 # finish
 set fill_cells {
@@ -273,4 +273,38 @@ proc extract_wires {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef
+}
+
+# Report timing, electrical violations and router markers, and return the number of problems. Sign-off holds
+# scan_en at 0 in the functional mode and at 1 in shift, so scan_en's own paths, which the flow SDC leaves free
+# for the hold repair before routing, are timed in neither. Judge each state, and setup in the functional one.
+proc eco_figures {channel label violations_file} {
+  note $channel "eco: $label"
+  set problems 0
+  foreach {state value} {functional 0 shift 1} {
+    set_case_analysis $value [get_ports scan_en]
+    note $channel "eco: scan_en at $value ($state)"
+    foreach corner {ss ff} {
+      if {$state eq "functional"} {
+        report_path_groups $channel $corner
+      }
+      if {[report_hold $channel $corner] < 0} {
+        incr problems
+      }
+    }
+    if {$state eq "functional" && [worst_setup ss] < 0} {
+      incr problems
+    }
+    unset_case_analysis [get_ports scan_en]
+  }
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  set markers 0
+  if {[file exists $violations_file]} {
+    set file [open $violations_file]
+    set markers [regexp -all -line {^violation type:} [read $file]]
+    close $file
+  }
+  note $channel "eco: $slews slew and $loads capacitance violations, $markers router violations"
+  return [expr {$problems + $slews + $loads + $markers}]
 }

@@ -19,8 +19,8 @@ file delete -force $congestion
 global_route -congestion_report_file $congestion -allow_congestion -verbose
 
 # Repair slew and capacitance, then timing, with global-route parasitics, legalising and rerouting what moved.
-# Keep margins on slew and hold: the routed wires took up to 6 ps more slew on the long scan-enable nets and
-# 5 ps of hold at FF, and each repair after detailed routing costs a detailed route of the whole design.
+# Keep margins on slew and hold: the routed wires took up to 6 ps more slew on the long scan-enable nets, and
+# hold at FF fell by 7 ps at the 99th percentile of endpoints and by up to 14 ps on scan hops in the register file.
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin_percent
 global_route -start_incremental
@@ -28,7 +28,20 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent
+
+# Hold at the SRAM inputs lost up to 17 ps at FF between this estimate and the extracted wires, because the
+# estimate overstates the wire load of the launching flops' clock leaves more than that of the SRAMs' own clock
+# buffers. Repair those endpoints to a larger margin, given as extra hold uncertainty on the SRAM clock pins,
+# which replaces the clock's own there, and take it off again before the reports.
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_pins [get_pins [$inst getName]/$macro_clock_pin]
+  }
+}
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty_ps + $macro_hold_margin_ps - $route_hold_margin_ps}] $macro_clock_pins
 repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent $hold_repair_buffer_percent
+unset_clock_uncertainty -hold $macro_clock_pins
 global_route -start_incremental
 detailed_placement
 file delete -force $congestion

@@ -1,0 +1,64 @@
+# Limonite-MAP routed ECO, routing
+source flow/limonite_map/config.tcl
+source flow/limonite_map/backend_config.tcl
+source flow/lib/libraries.tcl
+source flow/lib/stage.tcl
+set ::clock_tree_built 1
+
+# Route only when the repair left a patch
+if {![file exists $build_dir/eco_fixed.def]} {
+  puts "eco route: nothing to route"
+  exit
+}
+set report [open $build_dir/reports/eco.rpt a]
+
+# Read the patch with its kept wires FIXED, which the router never rips up, and the guides of the nets to route
+read_lefs
+read_def $build_dir/eco_fixed.def
+read_guides $build_dir/eco.guide
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+# Count the nets that the router may change: those without wires
+set open_nets 0
+set fixed_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr open_nets
+  } else {
+    incr fixed_nets
+  }
+}
+note $report "eco route: $open_nets nets to route, $fixed_nets kept as routed"
+
+# Route them in detail
+set violations_file $build_dir/reports/eco_drc.rpt
+set start [clock seconds]
+detailed_route -output_drc $violations_file -droute_end_iter $droute_end_iteration -verbose 1
+note $report "eco route: detailed routing took [expr {[clock seconds] - $start}] s"
+
+# Check that every net is wired
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "eco route: $unrouted nets have no wires"
+}
+global_connect
+check_placement -verbose
+close_stage eco
+
+# Report the result on freshly extracted parasitics, after the database is saved
+read_libraries {SS FF}
+read_constraints $flow_sdc
+set_parasitic_layers
+extract_wires $build_dir/eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/eco.spef
+}
+eco_figures $report "after" $violations_file
+close $report
