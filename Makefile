@@ -36,7 +36,7 @@ PDN_INPUTS := $(OPENROAD_COMMON) $(BUILD)/floorplan.odb $(FLOW)/pdn.tcl
 GLOBAL_PLACE_INPUTS := $(OPENROAD_COMMON) $(SDC) $(BUILD)/pdn.odb $(FLOW)/global_place.tcl $(FLOW)/scan_stitch.tcl
 PLACE_INPUTS := $(OPENROAD_COMMON) $(SDC) $(BUILD)/global_place.odb $(FLOW)/place.tcl
 
-.PHONY: all synth floorplan pdn global_place place outline picture check-floorplan check-floorplan-fails ci ci-flow clean FORCE
+.PHONY: all synth floorplan pdn global_place place outline picture unit-picture check-floorplan check-floorplan-fails ci ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -102,6 +102,11 @@ $(BUILD)/place.odb: $(BUILD)/place.digest
 picture: runs/$(DESIGN).place.png
 runs/$(DESIGN).place.png: $(BUILD)/place.odb flow/lib/picture.tcl
 	$(call stage,picture,QT_QPA_PLATFORM=offscreen PICTURE=$@ DATABASE=$< $(OPENROAD) flow/lib/picture.tcl)
+
+# Placement picture with each unit in its own colour, for the physical design guide
+unit-picture: doc/$(DESIGN).units.png
+doc/$(DESIGN).units.png: $(BUILD)/place.odb flow/lib/unit_picture.tcl
+	$(call stage,unit_picture,PICTURE=$@ DATABASE=$< $(OPENROAD) flow/lib/unit_picture.tcl)
 
 # Size the outline from the synthesized area; run once, at RTL freeze, and commit the result
 outline: $(BUILD)/synth.v
