@@ -152,6 +152,65 @@ detailed placement. The FF corner is loaded for the hold repair that follows
 the clock tree. SLVT cells come only from the timing repair, and the stage
 stops if they exceed 32% of the cells.
 
+Placement by unit
+-----------------
+
+The picture shows the placed database of the flow at commit 32a20dd with each
+unit in its own colour. North is up, the SRAMs are the white boxes and the
+ticks on the south edge are the signal pins. ``make unit-picture`` draws it
+from ``build/limonite_map/place.odb`` into ``doc/limonite_map.units.png``
+with ``flow/lib/unit_picture.tcl``.
+
+.. image:: limonite_map.units.png
+   :width: 100%
+   :alt: placed limonite_map with each unit in its own colour
+
+Flat synthesis keeps the hierarchy only in the names of registers, clock
+gates and SRAMs (``u_branch_rf.``, ``u_forward.`` and so on). The script
+gives every other cell the unit of the nearest named cell that its output
+reaches, walking back from the named cells breadth first and never through a
+clock pin. The hold buffers in front of the SRAMs therefore count with the SRAM
+wrappers. Clock-tree and port buffers are kept apart, and 95 cells that reach
+no named cell are counted with them.
+
+=================================  ============  ======  ==========
+unit                               colour        cells   area (um2)
+=================================  ============  ======  ==========
+input stage                        blue          207     34.1
+subset metric unit                 teal          474     65.1
+branch-metric register file        orange        7,001   1,328.9
+slot tag store                     brown         2,063   350.7
+forward recursion                  red           7,722   836.3
+acquisition recursion              green         7,311   789.7
+backward recursion                 purple        8,111   898.9
+LLR combiner                       pink          16,214  2,099.2
+window control and configuration   olive         568     89.0
+output registers                   dark blue     244     45.3
+SRAM wrappers                      grey          1,124   173.2
+clock tree, port buffers, others   light grey    225     17.9
+total                                            51,264  6,728.5
+=================================  ============  ======  ==========
+
+The placement follows the data flow from west to east, although no region
+guides it. The input stage and the subset metric unit sit along the south
+edge above the sample pins (x = 13 to 56 um), and the register file that
+they write fills the south-west quarter. The three recursion units that read
+it are stacked around it: the acquisition unit to its east, the backward
+unit to its north and the forward unit along the north edge, just west of
+the forward banks that it writes. The combiner takes the east half between
+the forward banks and the reorder banks, the tag store lies on the south edge
+between the register file and the combiner, and the output registers stand
+beside the reorder banks above the LLR pins. Window control and
+configuration are spread thinly along the south edge, because their
+addresses and tags go to every unit.
+
+Two things differ from the plan. The register file lies south of the
+acquisition unit's level rather than in the middle of the core, so the
+forward unit reaches it past the backward unit. Its read port still keeps
+the most slack of the three (386.9 ps at placement). The combiner's delayed
+samples come from the sample banks on the west edge, across the whole width
+of the core, through the pipeline register that the plan provides for them.
+
 Power grid
 ----------
 

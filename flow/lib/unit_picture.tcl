@@ -104,6 +104,7 @@ foreach {unit pattern colour label} $units {
   if {![dict exists $count $unit]} continue
   puts [format "%-34s %-14s %8d %10.1f" $label $colour [dict get $count $unit] [dict get $area $unit]]
 }
+puts [format "%-34s %-14s %8d %10.1f" total "" [llength $cells] [tcl::mathop::+ {*}[dict values $area]]]
 
 # Blank raster of the die, one palette index a pixel, rows from north to south
 set die [$block getDieArea]
