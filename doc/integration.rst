@@ -281,10 +281,12 @@ at the depth of the registers around it.
 Routing over the macro
 ----------------------
 
-The top may route no signal over the macro. The abstract obstructs every
-routing layer from M1 to M9 over the whole outline, because the macro routes
-signals on M2 to M7 and carries its mesh on M8 and M9. The top reaches the
-signal pins only from the south, on M5, and meets the supply straps on M9.
+The top may route no signal over the macro. The macro routes its signals on
+M2 to M7 and carries its mesh on M8 and M9, and the abstract obstructs every
+layer from M1 to M9 from x = 1.08 to 180.659 um and from y = 0 to 90.734 um.
+That leaves only slivers of the outline free, which the top should not use.
+The top reaches the signal pins only from the south, on M5, and meets the
+supply straps on M9.
 
 Views
 -----

@@ -204,10 +204,11 @@ beside the reorder banks above the LLR pins. Window control and
 configuration are spread thinly along the south edge, because their
 addresses and tags go to every unit.
 
-Two things differ from the plan. The register file lies south of the
-acquisition unit's level rather than in the middle of the core, so the
-forward unit reaches it past the backward unit. Its read port still keeps
-the most slack of the three (386.9 ps at placement). The combiner's delayed
+Two things differ from the plan. The register file lies in the south-west
+quarter rather than in the middle of the core, with the acquisition unit to
+its north-east instead of below it, and the forward unit reaches it past the
+backward unit. The forward read port still keeps the most slack of the three
+(386.9 ps at placement). The combiner's delayed
 samples come from the sample banks on the west edge, across the whole width
 of the core, through the pipeline register that the plan provides for them.
 
