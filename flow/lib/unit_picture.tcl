@@ -178,6 +178,7 @@ fconfigure $channel -translation binary
 puts -nonewline $channel [binary format c8 {137 80 78 71 13 10 26 10}]
 puts -nonewline $channel [png_chunk IHDR [binary format IIccccc $width $height 8 3 0 0 0]]
 puts -nonewline $channel [png_chunk PLTE $colours]
+puts -nonewline $channel [png_chunk tEXt "Software[format %c 0]flow/lib/unit_picture.tcl"]
 puts -nonewline $channel [png_chunk IDAT [zlib compress [encoding convertto iso8859-1 $pixels] 9]]
 puts -nonewline $channel [png_chunk IEND ""]
 close $channel
