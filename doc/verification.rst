@@ -4,9 +4,10 @@ Limonite-MAP verification
 The top-level testbench ``limonite_map_tb`` checks ``limonite_map`` at its
 ports against the reference model, cycle by cycle. It is written from the
 interface document and the specification, and it knows nothing of the RTL
-beyond its port list. The design stands once as ``dut`` with its own
-parameters. The testbench drives no scan traffic, so ``scan_en`` and
-``scan_in`` stay at 0 and ``scan_out`` is not checked.
+beyond its port list. The one exception is the clock-gate watch, which stands
+in a file of its own and is described below. The design stands once as
+``dut`` with its own parameters. The testbench drives no scan traffic, so
+``scan_en`` and ``scan_in`` stay at 0 and ``scan_out`` is not checked.
 
 Each run replays one case from ``tests/cases``. The stimulus file gives the
 input ports for each rising edge, and the expected file gives the outputs that
@@ -30,16 +31,16 @@ Run every test, or name the ones that you want::
 
 The script builds the testbench with Verilator into ``build/bench`` from the
 design files and testbench files listed in ``design.json``, together with
-behavioural clock-gate cells. It runs each test with its log in
+behavioural clock-gate cells and the clock-gate watch. It runs each test with its log in
 ``build/bench/run.NAME.log``, prints the result, run time and figures of each
 test, and ends with ``N passed, M failed``. It exits with 1 if any test fails.
 Every flop and memory of the design starts at a random value, as in the
 gate-level runs, so an output that depends on state that reset does not set
 shows up as a mismatch.
 
-The sign-off command builds the same testbench and runs it once for each
-``+test=NAME`` entry in ``design.json``. The clock period comes from
-``+period_ns`` (1.176 ns if absent).
+The sign-off command builds the testbench from ``design.json`` alone, without
+the clock-gate watch, and runs it once for each ``+test=NAME`` entry there.
+The clock period comes from ``+period_ns`` (1.176 ns if absent).
 
 How a cycle is checked
 ----------------------
@@ -119,6 +120,146 @@ figure                     how the testbench measures it
 ``throughput_end_ns``      as the window for power.
 ``cycles``                 length of the case, printed by every run.
 =========================  ===========================================================================
+
+Clock-gate checks
+-----------------
+
+Some clock-gate enables and reset values show at no output, so the port
+checks cannot see a fault in them. ``tb/clock_gate_watch.sv`` binds a small
+module into every clock-gate cell of the kit (``ICGx1_ASAP7_75t_L`` to
+``ICGx8DC_ASAP7_75t_L``). Each one gives the testbench its instance name at
+time 0 and its ``ENA`` value a quarter period before every rising edge, while
+the clock is low and the cell's latch is open. The testbench holds the enables
+to two rules of the specification:
+
+* While ``rst_n`` is low, every clock gate is enabled (Reset, clocking and
+  test).
+* The state registers of the acquisition and backward units, behind
+  ``u_acquisition.u_metrics_gate`` and ``u_backward.u_metrics_gate``, are
+  enabled on the first slot of every period and on every in-frame symbol that
+  they step, and on no other slot (Hand-off).
+
+For the second rule the testbench finds the in-frame symbols of the stimulus
+by the frame rules of the interface document, and takes ``WINDOW`` from the
+latency of the first read or frame start in the case. Edge ``e`` after reset
+loads reverse index ``r = (e - 5) mod WINDOW``, which is slot ``e - 6 - 2r``
+for the acquisition and slot ``e - 2*WINDOW - 6 - 2r`` for the backward unit,
+as the cycle schedule gives. The frame tracking must agree with ``out_valid``
+and ``out_type`` of the expected file for every slot that no reset discards,
+or the run fails.
+
+The watch finds its gates by instance name, so it runs only where those
+names exist. Every run prints which case applied, either ``clock-gate checks
+ran on 183 gate cells ...`` or ``clock-gate checks not run ...``. A run with
+the watch fails when no state-register gate is among the cells or the case
+shows no latency.
+
+=====================================================  ==========================================================
+build                                                  clock-gate checks
+=====================================================  ==========================================================
+``tb/run_bench.sh``                                    run on all 183 gates
+sign-off bench and gate-level runs (``design.json``)   not run, because the watch is not among the bench files
+sign-off mutants and coverage, as an extra bench       run, because the mutant netlist keeps the cell instance names
+a flattened gate-level netlist                         not run, because it has no cell instances
+=====================================================  ==========================================================
+
+The sign-off command fails a bench in ``design.json`` that reaches inside the
+design, and the bind does, so the watch can only serve as an extra bench. The
+sign-off configuration does not list it yet. The mutant and coverage checks
+count it once ``signoff/limonite_map.toml`` carries this entry::
+
+    [[extra_bench]]
+    top = "limonite_map_tb"
+    files = ["tb/models/fakeram7_128x64.sv", "tb/models/fakeram7_256x32.sv",
+             "tb/models/fakeram_32x46.sv", "tb/limonite_map_tb.sv",
+             "tb/clock_gate_watch.sv"]
+    plusargs = ["+test=workload", "+test=window_edges", "+test=frames",
+                "+test=config", "+test=reset", "+test=extremes"]
+
+Note that an extra bench does not count at a release, where the scores of the
+bench in ``design.json`` alone apply.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The mutant check of the sign-off command left seven survivors. The table
+gives each one, the check that now catches it, and the runs in which that
+check was seen to fail:
+
+* A: ``tb/run_bench.sh`` on a copy of the sources outside the repository, with
+  the mutant written into its RTL, on 2026-12-25. All six runs fail.
+* B: ``signoff run signoff/limonite_map.toml --only design,bench,coverage,mutants -j 4``
+  on a copy of the repository whose configuration carries the extra-bench
+  entry above, on 2026-12-25. The mutant is caught in ``test=config``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 34 20 14
+
+   * - mutant
+     - place
+     - change
+     - caught by
+     - seen in
+   * - 31
+     - ``rtl/branch_metric_rf.sv:166``
+     - ``rst_n`` inverted in the enable of ``u_branch_rf.u_backward_gate``
+     - reset rule
+     - A, B
+   * - 92
+     - ``rtl/acs_recursion.sv:98``
+     - enable of ``u_backward.u_metrics_gate`` stuck at 1
+     - state-register rule
+     - A, B
+   * - 102
+     - ``rtl/llr_combiner.sv:244``
+     - enable of ``u_combiner.g_stage2[4].u_gate`` stuck at 1
+     - none
+     - still survives in B
+   * - 104
+     - ``rtl/acs_recursion.sv:197``
+     - ``period_first_q[2]`` stuck at 1 in the enable of the acquisition's
+       state registers
+     - state-register rule
+     - A, B
+   * - 105
+     - ``rtl/llr_combiner.sv:631``
+     - ``rst_n`` stuck at 1 in ``!rst_n`` of the enable of
+       ``u_combiner.g_stage7[0].u_gate``
+     - reset rule
+     - A, B
+   * - 108
+     - ``rtl/slot_tag_store.sv:140``
+     - reset of the combiner tags ``combiner_q`` inverted
+     - none
+     - still survives in B
+   * - 109
+     - ``rtl/llr_combiner.sv:244``
+     - ``rst_n`` inverted in the enable of ``u_combiner.g_stage2[8].u_gate``
+     - reset rule
+     - A, B
+
+Mutants 102 and 108 show only at the combiner's clock gates. One clocks a
+stage-2 group on every slot. The other leaves the combiner's tags as they were
+through a reset, and those tags then open the stage-1 gates for slots that the
+reset discarded. The specification says when the state registers are
+clocked, but not when the combiner's stages are, so no check can be written
+from it. They remain survivors until the specification states that rule.
+The frame-tracking check and the search for the state-register gates were
+also seen to fail once, in copies of the testbench with a planted fault (a
+frame that never ends by count, and a misspelt gate name).
+
+=========================  ==================  ===================
+mutant draw                without the watch   with the watch (B)
+=========================  ==================  ===================
+all modules                29 of 30 (96.7%)    30 of 30 (100%)
+control logic              14 of 20 (70%)      18 of 20 (90%)
+=========================  ==================  ===================
+
+The column without the watch is the configuration as committed,
+``signoff run signoff/limonite_map.toml --only bench,coverage,mutants -j 4``
+on 2026-12-25, which still reports all seven survivors. Line and branch
+coverage are 100% and 99.4% in both runs.
 
 Memory and clock-gate models
 ----------------------------

@@ -67,6 +67,23 @@ module limonite_map_tb;
   int      window_value = -1;
   bit      symbol_seen[];
 
+  // clock-gate checks
+  localparam int GATE_OTHER = 0;
+  localparam int GATE_ACQUISITION = 1;
+  localparam int GATE_BACKWARD = 2;
+  localparam string ACQUISITION_GATE = "u_acquisition.u_metrics_gate.";
+  localparam string BACKWARD_GATE = "u_backward.u_metrics_gate.";
+  event    gate_sample;
+  int      gate_cycle = -1;
+  int      gate_window = 0;
+  int      gates_attached = 0;
+  int      gates_by_role[3] = '{0, 0, 0};
+  longint  gate_comparisons = 0;
+  int      gate_errors = 0;
+  bit      in_frame[];
+  bit      acquisition_clocked[];
+  bit      backward_clocked[];
+
   // clock, with edge n at (n + 1) periods
   initial begin
     clk = 1'b0;
@@ -323,9 +340,178 @@ module limonite_map_tb;
     end
   endtask
 
+  // true when part occurs in text
+  function automatic bit contains(input string text, input string part);
+    for (int index = 0; index + part.len() <= text.len(); index++)
+      if (text.substr(index, index + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Called once by every clock-gate cell of the design, with its instance name.
+  function automatic int attach_gate(input string name);
+    int role;
+    role = GATE_OTHER;
+    if (contains(name, ACQUISITION_GATE))
+      role = GATE_ACQUISITION;
+    else if (contains(name, BACKWARD_GATE))
+      role = GATE_BACKWARD;
+    gates_attached++;
+    gates_by_role[role]++;
+    return role;
+  endfunction
+
+  function automatic void gate_violation(input int cycle, input string text);
+    gate_errors++;
+    if (gate_errors <= REPORT_LIMIT)
+      $display("cycle %0d: %s", cycle, text);
+  endfunction
+
+  // Judge one gate's enable for the edge that ends cycle gate_cycle.
+  function automatic void judge_gate(input int role, input logic enable, input string name);
+    bit expected;
+    if (gate_cycle < 0)
+      return;
+    if (!stimulus[gate_cycle][35]) begin
+      gate_comparisons++;
+      if (enable !== 1'b1)
+        gate_violation(gate_cycle, $sformatf("clock gate %s is off while rst_n is low", name));
+      return;
+    end
+    if (role == GATE_OTHER || gate_window == 0)
+      return;
+    expected = role == GATE_ACQUISITION ? acquisition_clocked[gate_cycle] : backward_clocked[gate_cycle];
+    gate_comparisons++;
+    if (enable !== expected)
+      gate_violation(gate_cycle, $sformatf("state-register gate %s has enable %b, expected %b", name, enable, expected));
+  endfunction
+
+  // window length from the first read or frame start that reaches the expected output
+  function automatic int case_window();
+    int latency;
+    bit after_reset;
+    after_reset = 1'b0;
+    for (int cycle = 0; cycle < cycle_count; cycle++) begin
+      if (!stimulus[cycle][35]) begin
+        after_reset = 1'b1;
+        continue;
+      end
+      if (!after_reset || !stimulus[cycle][34] || !(stimulus[cycle][33] ? !stimulus[cycle][31] : stimulus[cycle][32]))
+        continue;
+      for (int later = cycle + 1; later < cycle_count; later++) begin
+        if (!stimulus[later][35])
+          break;
+        if (expectation[later][79] && expectation[later][77] &&
+            (stimulus[cycle][33] ? expectation[later][76] : expectation[later][75])) begin
+          latency = later - cycle;
+          if (latency > 16 && (latency - 16) % 4 == 0)
+            return (latency - 16) / 4;
+          return 0;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // in-frame symbols of the stimulus, by the frame rules of the interface
+  function automatic void track_frames();
+    logic [15:0] frame_length;
+    logic [15:0] remaining;
+    bit          active;
+    logic [35:0] word;
+    frame_length = 16'h0200;
+    remaining = '0;
+    active = 1'b0;
+    for (int cycle = 0; cycle < cycle_count; cycle++) begin
+      word = stimulus[cycle][35:0];
+      in_frame[cycle] = 1'b0;
+      if (!word[35]) begin
+        frame_length = 16'h0200;
+        active = 1'b0;
+        continue;
+      end
+
+      // configuration writes to FRAME_LENGTH take effect from the next slot
+      if (word[34] && word[33]) begin
+        if (word[31] && word[23:16] == 8'h02)
+          frame_length = word[15:0];
+        continue;
+      end
+      if (!word[34])
+        continue;
+
+      // count the symbol into its frame
+      if (word[32]) begin
+        active = 1'b1;
+        remaining = frame_length;
+      end
+      if (active) begin
+        in_frame[cycle] = 1'b1;
+        if (remaining != 0) begin
+          remaining--;
+          if (remaining == 0)
+            active = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // Cycles whose edge must clock the acquisition and backward state registers:
+  // the first slot of every period, and every in-frame symbol that they step.
+  // Edge e after reset loads reverse index r = (e - 5) mod W of period
+  // (e - 5) / W, which is slot e - 6 - 2r for the acquisition and slot
+  // e - 2W - 6 - 2r for the backward unit.
+  function automatic void plan_state_clocks(input int window);
+    int first_slot_cycle;
+    int slot_edge;
+    int reverse;
+    int acquisition_slot;
+    int backward_slot;
+    first_slot_cycle = -1;
+    for (int cycle = 0; cycle < cycle_count; cycle++) begin
+      acquisition_clocked[cycle] = 1'b0;
+      backward_clocked[cycle] = 1'b0;
+      if (!stimulus[cycle][35]) begin
+        first_slot_cycle = cycle + 1;
+        continue;
+      end
+      if (first_slot_cycle < 0)
+        continue;
+      slot_edge = cycle - first_slot_cycle;
+      if (slot_edge < 5)
+        continue;
+      reverse = (slot_edge - 5) % window;
+      acquisition_slot = slot_edge - 6 - 2 * reverse;
+      backward_slot = slot_edge - 2 * window - 6 - 2 * reverse;
+      acquisition_clocked[cycle] = reverse == 0 || (acquisition_slot >= 0 && in_frame[first_slot_cycle + acquisition_slot]);
+      backward_clocked[cycle] = reverse == 0 || (backward_slot >= 0 && in_frame[first_slot_cycle + backward_slot]);
+    end
+  endfunction
+
+  // The frame tracking must agree with the expected output wherever no reset
+  // discards the slot first.
+  function automatic int frame_disagreements(input int window);
+    int latency;
+    int count;
+    bit discarded;
+    latency = 4 * window + 16;
+    count = 0;
+    for (int cycle = 0; cycle + latency < cycle_count; cycle++) begin
+      if (!stimulus[cycle][35] || !expectation[cycle + latency][79])
+        continue;
+      discarded = 1'b0;
+      for (int later = cycle + 1; later <= cycle + latency; later++)
+        discarded |= !stimulus[later][35];
+      if (!discarded && in_frame[cycle] != (expectation[cycle + latency][77] && !expectation[cycle + latency][76]))
+        count++;
+    end
+    return count;
+  endfunction
+
   // verdict
   task automatic conclude();
     int expected_latency;
+    int disagreements;
     $display("%s: %0d cycles, %0d checked, %0d mismatches, %0d rule violations, %0d reset cycles",
              test_name, cycle_count, checked_cycles, mismatches, violations, reset_cycles);
     $display("FIGURE cycles %0d", cycle_count);
@@ -363,6 +549,24 @@ module limonite_map_tb;
 
     if (test_name == "workload")
       report_workload();
+
+    // clock-gate checks, which need the gate cells and the window length
+    disagreements = gate_window > 0 ? frame_disagreements(gate_window) : 0;
+    if (disagreements > 0)
+      failures.push_back($sformatf("the frame tracking for the gate checks disagrees with %0d expected words", disagreements));
+    if (gates_attached == 0) begin
+      $display("clock-gate checks not run: no clock-gate cell reported, because tb/clock_gate_watch.sv is not built in or the netlist has no cell instances");
+    end else begin
+      $display("clock-gate checks ran on %0d gate cells, %0d of them state-register gates, with a window of %0d: %0d enables compared, %0d wrong",
+               gates_attached, gates_by_role[GATE_ACQUISITION] + gates_by_role[GATE_BACKWARD], gate_window,
+               gate_comparisons, gate_errors);
+      if (gates_by_role[GATE_ACQUISITION] == 0 || gates_by_role[GATE_BACKWARD] == 0)
+        failures.push_back("no state-register gate of the acquisition or backward unit among the clock-gate cells");
+      if (gate_window == 0)
+        failures.push_back("the case shows no latency, so the state-register gates cannot be checked");
+      if (gate_errors > 0)
+        failures.push_back($sformatf("%0d clock-gate enables differ from the specification", gate_errors));
+    end
 
     if (violations > 0)
       failures.push_back($sformatf("%0d interface rule violations", violations));
@@ -415,6 +619,15 @@ module limonite_map_tb;
     end
     cycle_count = stimulus.size();
     symbol_seen = new[cycle_count];
+
+    // plan the clock-gate checks from the case
+    in_frame = new[cycle_count];
+    acquisition_clocked = new[cycle_count];
+    backward_clocked = new[cycle_count];
+    track_frames();
+    gate_window = case_window();
+    if (gate_window > 0)
+      plan_state_clocks(gate_window);
     $display("%s: %0d cycles from %s, clock period %0.3f ns", test_name, cycle_count, case_folder, period_ns);
     case_loaded = 1'b1;
     clock_running = 1'b1;
@@ -425,6 +638,8 @@ module limonite_map_tb;
     for (int cycle = 0; cycle < cycle_count; cycle++) begin
       #(period_ns / 2.0);
       observe(cycle);
+      gate_cycle = cycle;
+      -> gate_sample;
       @(posedge clk);
       #(period_ns / 4.0);
       if (cycle + 1 < cycle_count)

@@ -22,7 +22,7 @@ else
   tests=("${all_tests[@]}")
 fi
 
-for file in "${rtl_files[@]}" "${bench_files[@]}" tb/models/asap7_icg.sv; do
+for file in "${rtl_files[@]}" "${bench_files[@]}" tb/models/asap7_icg.sv tb/clock_gate_watch.sv; do
   if [ ! -f "$file" ]; then
     echo "missing source $file"
     echo "0 passed, ${#tests[@]} failed"
@@ -30,12 +30,13 @@ for file in "${rtl_files[@]}" "${bench_files[@]}" tb/models/asap7_icg.sv; do
   fi
 done
 
-# build, with the clock-gate cell models that the kit would otherwise supply
+# Build with the kit's clock-gate cells, which the sign-off command otherwise
+# supplies, and with the clock-gate watch of the white-box runs.
 echo "building $top from ${#rtl_files[@]} design files"
 build_start=$(date +%s%N)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
      --x-assign unique --x-initial unique -j 2 --top-module "$top" --Mdir "$build/obj" -o bench \
-     "${rtl_files[@]}" tb/models/asap7_icg.sv "${bench_files[@]}" > "$build/build.log" 2>&1; then
+     "${rtl_files[@]}" tb/models/asap7_icg.sv "${bench_files[@]}" tb/clock_gate_watch.sv > "$build/build.log" 2>&1; then
   grep -m 5 "%Error" "$build/build.log"
   echo "build failed, see $build/build.log"
   echo "0 passed, ${#tests[@]} failed"
