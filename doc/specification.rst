@@ -452,6 +452,13 @@ all of them. One cycle is therefore the minimum reset length. Datapath
 flip-flops and the SRAMs are not reset: every output that depends on them is
 masked by a slot tag, and the tags travel in reset flip-flops.
 
+Reset clears every slot tag to 0, in the tag store and in the flip-flops that
+carry tags beside the data, so a slot that a reset discarded marks no symbol
+and no read in any unit. Outside reset, the clock gate of a pipeline stage is
+enabled in exactly the cycles in which the stage takes a slot whose tags mark
+a word that the stage carries: a symbol in a frame, or a configuration read
+where the stage holds read data beside the LLR combiner.
+
 Clock gates are instances of ``clock_gate`` with ``scan_en`` on the test
 enable. Their drive is chosen in the RTL for the load at the SS corner,
 because the platform bars ICG cells from repair: ICGx8DC for groups of 40 to

@@ -130,7 +130,7 @@ module into every clock-gate cell of the kit (``ICGx1_ASAP7_75t_L`` to
 ``ICGx8DC_ASAP7_75t_L``). Each one gives the testbench its instance name at
 time 0 and its ``ENA`` value a quarter period before every rising edge, while
 the clock is low and the cell's latch is open. The testbench holds the enables
-to two rules of the specification:
+to these rules of the specification:
 
 * While ``rst_n`` is low, every clock gate is enabled (Reset, clocking and
   test).
@@ -138,21 +138,36 @@ to two rules of the specification:
   ``u_acquisition.u_metrics_gate`` and ``u_backward.u_metrics_gate``, are
   enabled on the first slot of every period and on every in-frame symbol that
   they step, and on no other slot (Hand-off).
+* After reset, the gates of the seven LLR combiner stages
+  (``u_combiner.g_stage1`` to ``u_combiner.g_stage7``) stay off until slot 0
+  reaches their stage. Every slot that a stage takes before then was
+  discarded by the reset, and reset clears its tags (Reset, clocking and
+  test).
+* From slot 0 on, each combiner stage gate is enabled in exactly the cycles in
+  which its stage takes an in-frame symbol (Reset, clocking and test).
 
-For the second rule the testbench finds the in-frame symbols of the stimulus
-by the frame rules of the interface document, and takes ``WINDOW`` from the
-latency of the first read or frame start in the case. Edge ``e`` after reset
-loads reverse index ``r = (e - 5) mod WINDOW``, which is slot ``e - 6 - 2r``
-for the acquisition and slot ``e - 2*WINDOW - 6 - 2r`` for the backward unit,
-as the cycle schedule gives. The frame tracking must agree with ``out_valid``
-and ``out_type`` of the expected file for every slot that no reset discards,
-or the run fails.
+For the state-register and combiner rules the testbench finds the in-frame
+symbols of the stimulus by the frame rules of the interface document, and
+takes ``WINDOW`` from the latency of the first read or frame start in the
+case. Edge ``e`` after reset loads reverse index ``r = (e - 5) mod WINDOW``,
+which is slot ``e - 6 - 2r`` for the acquisition and slot
+``e - 2*WINDOW - 6 - 2r`` for the backward unit, as the cycle schedule gives.
+Combiner stage ``k``, from the input register (``k = 1``) to the LLR register
+(``k = 7``), takes slot ``n`` at edge ``n + 4*WINDOW + 4 + k - 2j``. At edge
+``e`` after reset it therefore holds reverse index
+``r = (e - 5 - k) mod WINDOW`` and slot ``e - 2*WINDOW - 6 - k - 2r``, and a
+negative slot falls under the rule for the combiner gates after reset. The frame tracking
+must agree with ``out_valid`` and ``out_type`` of the expected file for every
+slot that no reset discards, or the run fails.
 
 The watch finds its gates by instance name, so it runs only where those
 names exist. Every run prints which case applied, either ``clock-gate checks
-ran on 183 gate cells ...`` or ``clock-gate checks not run ...``. A run with
-the watch fails when no state-register gate is among the cells or the case
-shows no latency.
+ran on 183 gate cells ...`` or ``clock-gate checks not run ...``. Where they
+ran, a second line gives the enables of the 44 combiner stage gates that were
+compared under each of the two combiner rules and how many were wrong. A run
+with the watch fails when no state-register gate or no gate of one of the
+combiner stages is among the cells, when the case shows no latency, or when it
+leaves either combiner rule with no cycle to check.
 
 =====================================================  ==========================================================
 build                                                  clock-gate checks
@@ -164,9 +179,9 @@ a flattened gate-level netlist                         not run, because it has n
 =====================================================  ==========================================================
 
 The sign-off command fails a bench in ``design.json`` that reaches inside the
-design, and the bind does, so the watch can only serve as an extra bench. The
-sign-off configuration does not list it yet. The mutant and coverage checks
-count it once ``signoff/limonite_map.toml`` carries this entry::
+design, and the bind does, so the watch can only serve as an extra bench.
+``signoff/limonite_map.toml`` lists it as one, and the mutant and coverage
+checks count it through this entry::
 
     [[extra_bench]]
     top = "limonite_map_tb"
@@ -191,6 +206,13 @@ check was seen to fail:
 * B: ``signoff run signoff/limonite_map.toml --only design,bench,coverage,mutants -j 4``
   on a copy of the repository whose configuration carries the extra-bench
   entry above, on 2026-12-25. The mutant is caught in ``test=config``.
+* C: ``tb/run_bench.sh`` with the combiner checks, on a copy of the sources
+  outside the repository with the mutant written into its RTL, on 2026-12-25.
+  All six runs fail, and the testbench without the combiner checks passes all
+  six on the same copy.
+* D: ``signoff run signoff/limonite_map.toml --only design,bench,coverage,mutants -j 4``
+  on the repository with the combiner checks, on 2026-12-25. All four checks
+  pass, and the mutant is caught in ``test=config`` of the extra bench.
 
 .. list-table::
    :header-rows: 1
@@ -214,8 +236,8 @@ check was seen to fail:
    * - 102
      - ``rtl/llr_combiner.sv:244``
      - enable of ``u_combiner.g_stage2[4].u_gate`` stuck at 1
-     - none
-     - still survives in B
+     - combiner gates by slot, and after reset
+     - C, D
    * - 104
      - ``rtl/acs_recursion.sv:197``
      - ``period_first_q[2]`` stuck at 1 in the enable of the acquisition's
@@ -231,35 +253,44 @@ check was seen to fail:
    * - 108
      - ``rtl/slot_tag_store.sv:140``
      - reset of the combiner tags ``combiner_q`` inverted
-     - none
-     - still survives in B
+     - combiner gates after reset
+     - C, D
    * - 109
      - ``rtl/llr_combiner.sv:244``
      - ``rst_n`` inverted in the enable of ``u_combiner.g_stage2[8].u_gate``
      - reset rule
      - A, B
 
-Mutants 102 and 108 show only at the combiner's clock gates. One clocks a
-stage-2 group on every slot. The other leaves the combiner's tags as they were
-through a reset, and those tags then open the stage-1 gates for slots that the
-reset discarded. The specification says when the state registers are
-clocked, but not when the combiner's stages are, so no check can be written
-from it. They remain survivors until the specification states that rule.
-The frame-tracking check and the search for the state-register gates were
-also seen to fail once, in copies of the testbench with a planted fault (a
-frame that never ends by count, and a misspelt gate name).
+Mutants 102 and 108 show only at the combiner's clock gates, and they
+survived B because the specification did not yet say when a combiner stage is
+clocked. Mutant 102 clocks one stage-2 group in every slot. In C every run
+finds that group on after reset (55 times, 495 in the reset run) and on for
+133 to 659 slots without an in-frame symbol. Mutant 108 sets the combiner's
+tags at reset, so every stage gate opens for slots that the reset discarded.
+It breaks only the rule for the combiner gates after reset, as this line of
+its workload run in C shows::
 
-=========================  ==================  ===================
-mutant draw                without the watch   with the watch (B)
-=========================  ==================  ===================
-all modules                29 of 30 (96.7%)    30 of 30 (100%)
-control logic              14 of 20 (70%)      18 of 20 (90%)
-=========================  ==================  ===================
+    combiner stage gates after reset: 2466 enables compared, 220 wrong; against the symbol tag: 173314 compared, 0 wrong
 
-The column without the watch is the configuration as committed,
-``signoff run signoff/limonite_map.toml --only bench,coverage,mutants -j 4``
-on 2026-12-25, which still reports all seven survivors. Line and branch
-coverage are 100% and 99.4% in both runs.
+The frame-tracking check and the search for the state-register and combiner
+stage gates were also seen to fail once, in copies of the testbench with a
+planted fault (a frame that never ends by count, and a misspelt gate name).
+
+=========================  ==================  ===================  ============================
+mutant draw                without the watch   with the watch (B)   with the combiner checks (D)
+=========================  ==================  ===================  ============================
+all modules                29 of 30 (96.7%)    30 of 30 (100%)      30 of 30 (100%)
+control logic              14 of 20 (70%)      18 of 20 (90%)       20 of 20 (100%)
+=========================  ==================  ===================  ============================
+
+The column without the watch is the configuration before it listed the extra
+bench, ``signoff run signoff/limonite_map.toml --only bench,coverage,mutants -j 4``
+on 2026-12-25, which reports all seven survivors. It counts the bench in
+``design.json`` alone. Columns B and D count that bench together with the
+extra bench, which catches every mutant of the draw in D. For the bench in
+``design.json`` alone, D reports 96.7% and 70% again, and those are the scores
+that apply at a release. Line and branch coverage are 100% and 99.4% in every
+run.
 
 Memory and clock-gate models
 ----------------------------

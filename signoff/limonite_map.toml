@@ -71,6 +71,15 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "fakeram_32x46"
 model = ["tb/models/fakeram_32x46.sv"]
 
+# bench with the clock-gate watch, for the mutant and coverage checks
+[[extra_bench]]
+top = "limonite_map_tb"
+files = ["tb/models/fakeram7_128x64.sv", "tb/models/fakeram7_256x32.sv",
+         "tb/models/fakeram_32x46.sv", "tb/limonite_map_tb.sv",
+         "tb/clock_gate_watch.sv"]
+plusargs = ["+test=workload", "+test=window_edges", "+test=frames",
+            "+test=config", "+test=reset", "+test=extremes"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

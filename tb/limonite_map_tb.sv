@@ -71,18 +71,30 @@ module limonite_map_tb;
   localparam int GATE_OTHER = 0;
   localparam int GATE_ACQUISITION = 1;
   localparam int GATE_BACKWARD = 2;
+  localparam int GATE_COMBINER = 3;
+  localparam int COMBINER_STAGES = 7;
+  localparam int GATE_ROLES = GATE_COMBINER + COMBINER_STAGES;
   localparam string ACQUISITION_GATE = "u_acquisition.u_metrics_gate.";
   localparam string BACKWARD_GATE = "u_backward.u_metrics_gate.";
+  localparam string COMBINER_GATE = "u_combiner.g_stage";
   event    gate_sample;
   int      gate_cycle = -1;
   int      gate_window = 0;
   int      gates_attached = 0;
-  int      gates_by_role[3] = '{0, 0, 0};
+  int      gates_by_role[GATE_ROLES] = '{default: 0};
   longint  gate_comparisons = 0;
   int      gate_errors = 0;
+  int      gate_reports = 0;
   bit      in_frame[];
+  int      edge_after_reset[];
   bit      acquisition_clocked[];
   bit      backward_clocked[];
+
+  // combiner stage gates, by the reset and slot-tag rules
+  longint  reset_tag_comparisons = 0;
+  int      reset_tag_errors = 0;
+  longint  stage_tag_comparisons = 0;
+  int      stage_tag_errors = 0;
 
   // clock, with edge n at (n + 1) periods
   initial begin
@@ -348,6 +360,21 @@ module limonite_map_tb;
     return 1'b0;
   endfunction
 
+  // combiner stage 1 to 7 from the generate block in a gate name, 0 for other gates
+  function automatic int combiner_stage(input string name);
+    int  after;
+    byte digit;
+    for (int index = 0; index + COMBINER_GATE.len() < name.len(); index++) begin
+      if (name.substr(index, index + COMBINER_GATE.len() - 1) != COMBINER_GATE)
+        continue;
+      after = index + COMBINER_GATE.len();
+      digit = name[after];
+      if (digit >= "1" && digit <= "7" && after + 1 < name.len() && name[after + 1] == "[")
+        return int'(digit - "0");
+    end
+    return 0;
+  endfunction
+
   // Called once by every clock-gate cell of the design, with its instance name.
   function automatic int attach_gate(input string name);
     int role;
@@ -356,15 +383,63 @@ module limonite_map_tb;
       role = GATE_ACQUISITION;
     else if (contains(name, BACKWARD_GATE))
       role = GATE_BACKWARD;
+    else if (combiner_stage(name) > 0)
+      role = GATE_COMBINER + combiner_stage(name) - 1;
     gates_attached++;
     gates_by_role[role]++;
     return role;
   endfunction
 
+  function automatic void gate_report(input int cycle, input string text);
+    gate_reports++;
+    if (gate_reports <= REPORT_LIMIT)
+      $display("cycle %0d: %s", cycle, text);
+  endfunction
+
   function automatic void gate_violation(input int cycle, input string text);
     gate_errors++;
-    if (gate_errors <= REPORT_LIMIT)
-      $display("cycle %0d: %s", cycle, text);
+    gate_report(cycle, text);
+  endfunction
+
+  // Slot that combiner stage k takes at edge e after reset, negative for a slot
+  // from before the reset. Stage k takes slot n = wW + j at edge
+  // n + 4W + 4 + k - 2j, so edge e carries reverse index r = (e - 5 - k) mod W
+  // and slot e - 2W - 6 - k - 2r.
+  function automatic int combiner_slot(input int slot_edge, input int stage, input int window);
+    int reverse;
+    if (slot_edge - 5 - stage < 0)
+      return -1;
+    reverse = (slot_edge - 5 - stage) % window;
+    return slot_edge - 2 * window - 6 - stage - 2 * reverse;
+  endfunction
+
+  // A combiner stage's gate is off after reset until slot 0 reaches the stage,
+  // because the slots before it hold the reset tags. From then on it follows
+  // the symbol tag of the slot that the stage takes.
+  function automatic void judge_combiner_gate(input int stage, input logic enable, input string name);
+    int slot_edge;
+    int slot;
+    bit expected;
+    slot_edge = edge_after_reset[gate_cycle];
+    if (slot_edge < 0)
+      return;
+    slot = combiner_slot(slot_edge, stage, gate_window);
+    if (slot < 0) begin
+      reset_tag_comparisons++;
+      if (enable !== 1'b0) begin
+        reset_tag_errors++;
+        gate_report(gate_cycle, $sformatf("combiner stage %0d gate %s has enable %b at edge %0d after reset, for a slot that the reset discarded",
+                                          stage, name, enable, slot_edge));
+      end
+      return;
+    end
+    expected = in_frame[gate_cycle - slot_edge + slot];
+    stage_tag_comparisons++;
+    if (enable !== expected) begin
+      stage_tag_errors++;
+      gate_report(gate_cycle, $sformatf("combiner stage %0d gate %s has enable %b for slot %0d after reset, whose symbol tag is %b",
+                                        stage, name, enable, slot, expected));
+    end
   endfunction
 
   // Judge one gate's enable for the edge that ends cycle gate_cycle.
@@ -380,6 +455,10 @@ module limonite_map_tb;
     end
     if (role == GATE_OTHER || gate_window == 0)
       return;
+    if (role >= GATE_COMBINER) begin
+      judge_combiner_gate(role - GATE_COMBINER + 1, enable, name);
+      return;
+    end
     expected = role == GATE_ACQUISITION ? acquisition_clocked[gate_cycle] : backward_clocked[gate_cycle];
     gate_comparisons++;
     if (enable !== expected)
@@ -456,6 +535,24 @@ module limonite_map_tb;
     end
   endfunction
 
+  // edge count after the latest reset, 0 for the edge that samples slot 0 and
+  // -1 before the first reset and while reset is asserted
+  function automatic void count_edges();
+    int slot_edge;
+    slot_edge = -1;
+    for (int cycle = 0; cycle < cycle_count; cycle++) begin
+      if (!stimulus[cycle][35]) begin
+        edge_after_reset[cycle] = -1;
+        slot_edge = 0;
+      end else if (slot_edge >= 0) begin
+        edge_after_reset[cycle] = slot_edge;
+        slot_edge++;
+      end else begin
+        edge_after_reset[cycle] = -1;
+      end
+    end
+  endfunction
+
   // Cycles whose edge must clock the acquisition and backward state registers:
   // the first slot of every period, and every in-frame symbol that they step.
   // Edge e after reset loads reverse index r = (e - 5) mod W of period
@@ -467,19 +564,13 @@ module limonite_map_tb;
     int reverse;
     int acquisition_slot;
     int backward_slot;
-    first_slot_cycle = -1;
     for (int cycle = 0; cycle < cycle_count; cycle++) begin
       acquisition_clocked[cycle] = 1'b0;
       backward_clocked[cycle] = 1'b0;
-      if (!stimulus[cycle][35]) begin
-        first_slot_cycle = cycle + 1;
-        continue;
-      end
-      if (first_slot_cycle < 0)
-        continue;
-      slot_edge = cycle - first_slot_cycle;
+      slot_edge = edge_after_reset[cycle];
       if (slot_edge < 5)
         continue;
+      first_slot_cycle = cycle - slot_edge;
       reverse = (slot_edge - 5) % window;
       acquisition_slot = slot_edge - 6 - 2 * reverse;
       backward_slot = slot_edge - 2 * window - 6 - 2 * reverse;
@@ -512,6 +603,7 @@ module limonite_map_tb;
   task automatic conclude();
     int expected_latency;
     int disagreements;
+    int combiner_gates;
     $display("%s: %0d cycles, %0d checked, %0d mismatches, %0d rule violations, %0d reset cycles",
              test_name, cycle_count, checked_cycles, mismatches, violations, reset_cycles);
     $display("FIGURE cycles %0d", cycle_count);
@@ -557,15 +649,29 @@ module limonite_map_tb;
     if (gates_attached == 0) begin
       $display("clock-gate checks not run: no clock-gate cell reported, because tb/clock_gate_watch.sv is not built in or the netlist has no cell instances");
     end else begin
-      $display("clock-gate checks ran on %0d gate cells, %0d of them state-register gates, with a window of %0d: %0d enables compared, %0d wrong",
-               gates_attached, gates_by_role[GATE_ACQUISITION] + gates_by_role[GATE_BACKWARD], gate_window,
-               gate_comparisons, gate_errors);
+      combiner_gates = 0;
+      for (int stage = 1; stage <= COMBINER_STAGES; stage++)
+        combiner_gates += gates_by_role[GATE_COMBINER + stage - 1];
+      $display("clock-gate checks ran on %0d gate cells, %0d of them state-register gates and %0d combiner stage gates, with a window of %0d: %0d enables compared, %0d wrong",
+               gates_attached, gates_by_role[GATE_ACQUISITION] + gates_by_role[GATE_BACKWARD], combiner_gates, gate_window,
+               gate_comparisons + reset_tag_comparisons + stage_tag_comparisons, gate_errors + reset_tag_errors + stage_tag_errors);
+      $display("combiner stage gates after reset: %0d enables compared, %0d wrong; against the symbol tag: %0d compared, %0d wrong",
+               reset_tag_comparisons, reset_tag_errors, stage_tag_comparisons, stage_tag_errors);
       if (gates_by_role[GATE_ACQUISITION] == 0 || gates_by_role[GATE_BACKWARD] == 0)
         failures.push_back("no state-register gate of the acquisition or backward unit among the clock-gate cells");
+      for (int stage = 1; stage <= COMBINER_STAGES; stage++)
+        if (gates_by_role[GATE_COMBINER + stage - 1] == 0)
+          failures.push_back($sformatf("no gate of combiner stage %0d among the clock-gate cells", stage));
       if (gate_window == 0)
-        failures.push_back("the case shows no latency, so the state-register gates cannot be checked");
+        failures.push_back("the case shows no latency, so the state-register and combiner gates cannot be checked");
+      if (gate_window > 0 && (reset_tag_comparisons == 0 || stage_tag_comparisons == 0))
+        failures.push_back("the case gives the combiner stage gates no cycle to check after reset or for a slot");
       if (gate_errors > 0)
         failures.push_back($sformatf("%0d clock-gate enables differ from the specification", gate_errors));
+      if (reset_tag_errors > 0)
+        failures.push_back($sformatf("%0d combiner stage enables on after reset, against the cleared slot tags", reset_tag_errors));
+      if (stage_tag_errors > 0)
+        failures.push_back($sformatf("%0d combiner stage enables differ from the symbol tag of their slot", stage_tag_errors));
     end
 
     if (violations > 0)
@@ -622,9 +728,11 @@ module limonite_map_tb;
 
     // plan the clock-gate checks from the case
     in_frame = new[cycle_count];
+    edge_after_reset = new[cycle_count];
     acquisition_clocked = new[cycle_count];
     backward_clocked = new[cycle_count];
     track_frames();
+    count_edges();
     gate_window = case_window();
     if (gate_window > 0)
       plan_state_clocks(gate_window);
