@@ -19,17 +19,17 @@ Each stage has a make target, and each target builds the stages before it::
     make views           # hand-off views of the final database
     make checks          # the project's own checks on the final layout
 
-==================  =============================  ========================  ===================================
-target              script                         saves                     report in build/limonite_map/reports
-==================  =============================  ========================  ===================================
-``cts``             ``cts.tcl``                    ``cts.odb``               ``cts.rpt``, ``cts_skew.rpt``
-``global_route``    ``global_route.tcl``           ``global_route.odb``      ``global_route.rpt``, congestion
-``detail_route``    ``detail_route.tcl``           ``detail_route.odb``      ``detail_route.rpt``, violations
-``eco``             ``eco.tcl``                    ``eco.odb``               ``eco.rpt``
-``finish``          ``finish.tcl``                 ``final.odb`` and more    ``finish.rpt``
-``views``           ``views.tcl``, four sessions   ``views/``                the stage logs
-==================  =============================  ========================  ===================================
-
+==================  ================================  ========================  ===================================
+target              script                            saves                     report in build/limonite_map/reports
+==================  ================================  ========================  ===================================
+``cts``             ``cts.tcl``                       ``cts.odb``               ``cts.rpt``, ``cts_skew.rpt``
+``global_route``    ``global_route.tcl``              ``global_route.odb``      ``global_route.rpt``, congestion
+``detail_route``    ``detail_route.tcl``              ``detail_route.odb``      ``detail_route.rpt``, violations
+``eco``             ``eco.tcl``, ``eco_route.tcl``    ``eco.odb``               ``eco.rpt``, violations
+``finish``          ``finish.tcl``                    ``final.odb`` and more    ``finish.rpt``
+``views``           ``views.tcl``, four sessions      ``views/``                the stage logs
+==================  ================================  ========================  ===================================
+                                  
 OpenROAD runs with 8 threads, and with 12 for detailed routing and the ECO,
 which run alone. Each stage's log is in
 ``build/limonite_map/logs`` and its run time is added to
@@ -99,11 +99,28 @@ routing met 18,000 violations in its first iteration and took over two hours.
 On the same clock tree the higher adjustments moved a quarter of the M2
 demand up to M4 to M6, with no overflow and 5 ps less setup slack at SS. The stage repairs slew, capacitance, setup and hold on global-route
 parasitics, legalises what moved, and routes those nets again incrementally.
-Slew is repaired with a margin of 10% and hold with a margin of 10 ps. On the
-first routed database the extracted wires took up to 6 ps more slew on the
-long scan-enable nets and 5 ps of hold at FF than the global-route estimate,
-and every repair after detailed routing costs a detailed route of the whole
-design.
+Slew is repaired with a margin of 10%, hold with a margin of 15 ps, and hold
+at the SRAM inputs with a margin of 25 ps. The extracted wires took up to 6 ps
+more slew on the long scan-enable nets than the global-route estimate, and at
+FF they took hold slack away at every kind of endpoint. On the routed database
+of commit 32a20dd, with 10 ps of margin everywhere, the loss against the
+estimate was 0.6 ps at the median endpoint, 7.3 ps at the 99th percentile and
+up to 14 ps on scan hops into the register file, and 1.4 ps at the median
+SRAM input and up to 16.9 ps (``u_forward_metric.u_forward_bank0/we_in``, which
+then missed by 6.5 ps).
+
+The SRAM inputs lose most because their clock is built differently from the
+clock of the flops that launch into them. The estimate puts more wire load on
+a flop's clock leaf (20 sinks, 26.3 fF estimated, 21.0 fF extracted) than on
+an SRAM's own clock buffer, which drives one pin beside the macro. At
+``we_in`` of ``u_forward_bank0`` the launch clock arrived 24.8 ps earlier after
+extraction, the data path was 8.0 ps faster, and the SRAM clock only 16.7 ps
+earlier. The stage therefore repairs hold with extra uncertainty on the SRAM
+clock pins, which replaces the clock's own 8 ps there, so that every SRAM input
+leaves global routing with 25 ps (the worst loss measured plus 8 ps), and
+takes it off again before its reports. ``scripts/report_macro_hold.tcl`` lists
+the hold of every SRAM input on a database, with the global-route estimate or
+with a SPEF.
 
 The stage writes the router's congestion report (empty when there is no
 overflow), a picture of the routing congestion,
@@ -140,33 +157,50 @@ shift modes. The paths from ``scan_en`` to the SE pins, which the flow SDC
 leaves free for the hold repair before routing, are timed in neither mode. On
 the first routed database of the committed flow the only hold miss at FF
 (-1.6 ps) was such a path. When nothing fails, the stage saves the database
-unchanged as ``eco.odb``. Otherwise it runs one round, in each of the two
-states where timing is involved:
+unchanged as ``eco.odb``. Otherwise it runs one round in two sessions:
 
 #. Repair slew and capacitance, then setup, then hold with a margin of 2 ps,
-   on the extracted parasitics.
+   on the extracted parasitics, in each ``scan_en`` state where timing is
+   involved.
 #. Lock every cell that kept its master and legalise, so that only new and
-   resized cells move.
-#. Remove the wires of every net of a changed or moved cell, of the signal
-   nets of the cells that abut it in its row, and of every net that the
-   router left a violation on.
-#. Route them again, globally and then in detail.
+   resized cells move. The stage stops if any other cell moved.
+#. Remove the wires of the nets of new and resized cells, and no others, and
+   route those nets globally (``global_route -end_incremental``).
+#. Write the design as ``eco_fixed.def``, with every wire that stays marked
+   FIXED, and the global routes as ``eco.guide``.
+#. In a second session (``eco_route.tcl``), read them back and route in detail
+   step by step: one pass over the die that routes the open nets, then up to
+   12 repair passes around the router's markers.
+#. Save ``eco.odb``, extract it and report the figures after the round.
 
-The router can stop in the middle of the round with DRT-1231, a pin without
-an access point among the wires left in place. The stage then removes the
-nets of that cell and of its row neighbours as well and routes again, up to
-four times. Note that a round is expensive on this design. Before the stage
-judged hold in the sign-off states, it repaired the ``scan_en`` path above
-with five hold buffers and 33 rerouted nets. The router then met about 1,000
-M1 and M2 spacing violations over the whole die in each iteration, 16 minutes
-an iteration with 12 threads, and stopped on DRT-1231 at the SE pins of two
-flops that no new cell touched. That round was stopped after 40 minutes.
+``eco.rpt`` gives the figures before and after the round, the count of cells
+added or resized, the nets rerouted, the router's violations after each pass
+and the routing time. The kept wires stay FIXED in ``eco.odb`` and in the
+final database, which extraction, the GDS and sign-off read as any other wire.
+The hold margin is smaller than those of the earlier stages, because the round
+should mend only what the extracted wires miss.
 
-``eco.rpt`` gives the figures before and after the round. The round removes
-any fill before it starts, so it can also run on a finished database. The
-hold margin is smaller than those of the earlier stages, because the round
-should mend only what the extracted wires miss: every new cell costs a
-detailed route of the whole design.
+The first version of the round rerouted the whole die. Three things made it
+do so, and each is now removed:
+
+- It took up the wires of the new cells' row neighbours and of every net in
+  the router's report as well (38 nets for 5 hold buffers), so it had more to
+  route and more pins to reach.
+- Re-read from the database, the wires that it kept were ordinary routed
+  wires, and the router checked and ripped them up like its own. Started on an
+  unchanged routed database of commit 32a20dd, its first pass reported 348
+  violations by 30% of the die, although the same wires had ended their own
+  routing with none. Wires marked FIXED are never ripped up, and the checker
+  does not report one fixed shape against another.
+- The router's own schedule makes its first three passes over every tile of
+  the die, whatever is open, at about 15 minutes each with 12 threads, before
+  it works only around markers. The stage now calls the router one pass at a
+  time (``detailed_route -single_step_dr`` and ``drt::step_dr``): one pass of
+  the first kind, which routes the open nets, and then only repair passes.
+
+The one pass over the die and the router's pin access cost about 20 minutes
+at any size of patch. Smaller patches cannot route faster with this router,
+since it has no command to route within a region.
 
 Finishing
 ---------

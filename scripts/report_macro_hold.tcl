@@ -58,3 +58,18 @@ dict for {key figures} $worst {
   lassign $key corner name
   puts [format "%-8s %-4s %-48s %8.1f %9.1f %9.1f %9.1f %9.1f" $label $corner $name {*}[lrange $figures 0 4]]
 }
+
+# Summarise the worst pin of each macro at each corner
+set summary {}
+dict for {key figures} $worst {
+  lassign $key corner name
+  set macro "$corner [lindex [split $name /] 0]"
+  if {![dict exists $summary $macro] || [lindex $figures 0] < [lindex [dict get $summary $macro] 0]} {
+    dict set summary $macro [list [lindex $figures 0] [lindex [split $name /] 1]]
+  }
+}
+puts [format "%-8s %-4s %-36s %8s %s" label corner macro worst pin]
+foreach macro [lsort [dict keys $summary]] {
+  lassign $macro corner name
+  puts [format "%-8s %-4s %-36s %8.1f %s" "$label:" $corner $name {*}[dict get $summary $macro]]
+}
