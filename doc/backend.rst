@@ -259,11 +259,29 @@ under the ``_R`` names, so ``build/limonite_map/sim/cells.v`` is a copy of
 them under the ``_L`` and ``_SL`` names, with a 10 ps delay on every flop
 output so that the zero-delay clock-tree buffers do not race the data. With
 ``scan_en`` at 1, the bench shifts an independent pseudo-random sequence into
-each of the 8 chains for the longest chain's length plus 64 cycles. An SDFH
-flop has only QN, so each stage inverts: the bit sent in cycle ``t`` must
-leave a chain of ``L`` flops in cycle ``t + L - 1``, inverted when ``L`` is
-odd. The chain lengths come from the stitching report,
+each of the 8 chains for twice the longest chain's length plus 64 cycles, and
+writes what enters and leaves every chain in each cycle to
+``sim/flush/trace.txt``. The script then compares each chain in Python. An
+SDFH flop has only QN, so each stage inverts: the bit sent in cycle ``t``
+must leave a chain of ``L`` flops in cycle ``t + L - 1``, inverted when ``L``
+is odd. The chain lengths come from the stitching report,
 ``reports/scan_chains.rpt``, and must add up to the netlist's scan flops.
+
+Every output bit from cycle ``L - 1`` on is compared, so each chain is
+filled and then emptied at least once. A bit that is unknown is counted
+apart and not as compared. A chain passes with no wrong and no unknown bit
+and at least ``L + 64`` bits compared, and the script prints for each chain
+its length and the bits that it compared:
+
+.. code-block:: text
+
+    pass chain 0: 699 flops, 766 bits compared, 0 wrong, 0 unknown
+    pass chain 1: 700 flops, 765 bits compared, 0 wrong, 0 unknown
+
+The bench used to count inside its own loops, and under Icarus the count that
+it printed was its compare window (65 or 66 for every chain), not the bits
+that it had compared. Counting from the trace in Python avoids that, and the run
+on the routed database of run 06 took 2.5 minutes.
 
 Control outputs after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
