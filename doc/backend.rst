@@ -204,27 +204,39 @@ is a guide only: sign-off computes the drop from the workload's activity with
 Hand-off views
 --------------
 
-``make views`` writes into ``build/limonite_map/views``:
+The PHY top places ``limonite_map`` four times as a hard macro. ``make views``
+writes what it needs into ``build/limonite_map/views``:
 
-============================  ================================================================
-file                          contents
-============================  ================================================================
-``limonite_map.lef``          abstract, with occupied layers bloated
-``limonite_map.v``            netlist
-``limonite_map.sdc``          the flow's constraints with the tree built, as written by OpenSTA
-``limonite_map_ss.lib``       timing model at SS, likewise ``_tt`` and ``_ff``
-``limonite_map_ss.spef``      parasitics of the routed wires, likewise ``_tt`` and ``_ff``
-============================  ================================================================
+=============================  ================================================================
+file                           contents
+=============================  ================================================================
+``limonite_map.gds``           layout, a copy of ``final.gds``
+``limonite_map.lef``           abstract, with occupied layers bloated
+``limonite_map.v``             netlist, without taps, fill and decap
+``limonite_map_ss.lib``        timing model at SS, likewise ``_tt`` and ``_ff``
+``limonite_map_ss.spef``       parasitics of the routed wires, likewise ``_tt`` and ``_ff``
+``limonite_map.func.sdc``      functional mode, as OpenSTA writes it from
+                               ``constraints/limonite_map.func.sdc``
+``limonite_map.shift.sdc``     scan shift mode, likewise from ``limonite_map.shift.sdc``
+``limonite_map.model.sdc``     the flow's constraints with the tree built, without
+                               ``set_driving_cell``, from which the models are written
+=============================  ================================================================
 
 Each timing model is written in an OpenROAD session of its own with only its
 corner loaded. With several corners loaded, the fast model would get the slow
 corner's clock-to-output and hide hold misses at the top. The models are
-written from ``limonite_map.model.sdc``, the written SDC without its
-``set_driving_cell`` lines. With a driving cell on the clock port,
-``write_timing_model`` counts that driver into every arc, and the top would
-read hold from the block about 25 ps better than flat timing does. ASAP7 has
-one set of extraction rules, so the three SPEF files hold the same
+written from ``limonite_map.model.sdc``. With a driving cell on the clock
+port, ``write_timing_model`` counts that driver into every arc, and the top
+would read hold from the block about 25 ps better than flat timing does.
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 parasitics.
+
+The mode SDC files are written by OpenSTA after it has read the mode's
+constraints with the SS parasitics and the libraries of all three corners,
+so every variable and sourced file is resolved into plain values. The port
+budgets then count from the clock pin of one register, the one nearest the
+mean clock arrival at every corner (``-reference_pin``). That register is in
+the hand-off netlist, so the files need nothing outside the hand-off set.
 
 The project's own checks
 ------------------------
@@ -232,7 +244,8 @@ The project's own checks
 These checks cover what sign-off does not measure. Each prints its progress
 and ends with a ``PASS`` or ``FAIL`` line, and each fails when it cannot run:
 a missing file, a report that it cannot read, or a simulation that does not
-finish. ``make checks`` runs them all.
+finish. ``make checks`` runs all of them but ``check-views``, which
+``make signoff`` runs after them.
 
 =========================  ===================================  ============================================================
 target                     script                               passes when
@@ -248,6 +261,8 @@ target                     script                               passes when
                                                                 met at SS with 5% OCV in each read-port path group
 ``check-clock-slew``       ``scripts/check_clock_slew.py``      every clock-tree pin within the SDC's clock-path transition
                                                                 limit, in every mode and at every corner
+``check-views``            ``scripts/check_views.py``           every hand-off view reads back and agrees with the layout
+                                                                and with flat timing (see `Reading the views back`_)
 =========================  ===================================  ============================================================
 
 Scan flush
@@ -345,4 +360,6 @@ target                           planted fault
 ``check-targets-fails``          every second standard cell swapped to its SLVT twin
 ``check-register-file-fails``    one overflowed gcell across the die in the congestion report
 ``check-clock-slew-fails``       the functional SDC limits clock-path transition to 5 ps
+``check-views-fails``            ``in_data[31]`` and ``in_data[30]`` swapped in the LEF, and the
+                                 FF model in place of the SS model
 ===============================  ===============================================================

@@ -6,8 +6,11 @@ GLOBAL_ROUTE_INPUTS := $(BACKEND_COMMON) $(BUILD)/cts.odb $(FLOW)/global_route.t
 DETAIL_ROUTE_INPUTS := $(BACKEND_COMMON) $(BUILD)/global_route.odb $(FLOW)/detail_route.tcl
 ECO_INPUTS := $(BACKEND_COMMON) $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef $(FLOW)/eco.tcl
 FINISH_INPUTS := $(BACKEND_COMMON) $(BUILD)/eco.odb $(FLOW)/finish.tcl
-VIEWS_INPUTS := $(BACKEND_COMMON) $(BUILD)/final.odb $(FLOW)/views.tcl
+MODE_SDC := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
+VIEWS_INPUTS := $(BACKEND_COMMON) $(BUILD)/final.odb $(FLOW)/views.tcl $(MODE_SDC)
 VIEWS := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .func.sdc .shift.sdc \
+  _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef)
 SIM := $(BUILD)/sim
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 
@@ -20,7 +23,7 @@ global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_tt.lib $(VIEWS)/$(DESIGN)_ff.lib
+views: $(VIEW_FILES)
 
 # Stages, each redone when the content of its inputs changes
 $(BUILD)/cts.digest: $(BUILD)/place.odb FORCE
@@ -55,13 +58,19 @@ route-picture: runs/$(DESIGN).route.png
 runs/$(DESIGN).route.png: $(BUILD)/final.odb flow/lib/picture.tcl
 	$(call stage,route_picture,QT_QPA_PLATFORM=offscreen PICTURE=$@ DATABASE=$< $(OPENROAD) flow/lib/picture.tcl)
 
-# Hand-off views: abstract, netlist and SDC, then one session for each corner's timing model
+# Hand-off views: abstract, GDS and netlist, one session for each corner's timing model and parasitics,
+# then one for each mode's SDC, which names a register by the SS parasitics
 $(BUILD)/views.digest: $(BUILD)/final.odb FORCE
 	$(call digest,$(VIEWS_INPUTS),$(TOOLS))
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/views.digest
 	$(call stage,views_abstract,VIEW=abstract $(OPENROAD) $(FLOW)/views.tcl)
-$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN).model.sdc: $(VIEWS)/$(DESIGN).lef
+$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).model.sdc: $(VIEWS)/$(DESIGN).lef
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).lef
+	$(call stage,views_$*,VIEW=$* $(OPENROAD) $(FLOW)/views.tcl)
+$(VIEWS)/$(DESIGN)_ss.spef: $(VIEWS)/$(DESIGN)_ss.lib
+$(VIEWS)/$(DESIGN)_tt.spef: $(VIEWS)/$(DESIGN)_tt.lib
+$(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_ff.lib
+$(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc: $(VIEWS)/$(DESIGN).%.sdc: $(VIEWS)/$(DESIGN)_ss.lib
 	$(call stage,views_$*,VIEW=$* $(OPENROAD) $(FLOW)/views.tcl)
 
 # Cell models for simulation under the flavours' names. The platform ships only _R models, and a delay on
