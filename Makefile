@@ -158,7 +158,9 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory check-floorplan" \
   "$(MAKE) --no-print-directory check-floorplan-fails" \
   "$(MAKE) --no-print-directory checks" \
-  "$(MAKE) --no-print-directory check-scan-fails check-reset-x-fails check-targets-fails check-register-file-fails check-clock-slew-fails"
+  "$(MAKE) --no-print-directory check-scan-fails check-reset-x-fails check-targets-fails check-register-file-fails check-clock-slew-fails" \
+  "$(MAKE) --no-print-directory check-views" \
+  "$(MAKE) --no-print-directory check-views-fails"
 
 .PHONY: signoff
 signoff: $(BUILD)/final.odb views runs/$(DESIGN).route.png

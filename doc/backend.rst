@@ -238,6 +238,101 @@ budgets then count from the clock pin of one register, the one nearest the
 mean clock arrival at every corner (``-reference_pin``). That register is in
 the hand-off netlist, so the files need nothing outside the hand-off set.
 
+Note that the models carry no on-chip variation. ``write_timing_model`` sets
+the SDC's derates aside while it characterizes the block, so every arc is
+nominal, and each clock-to-output arc serves both setup and hold. A top that
+times the block through a model therefore reads its port slack better than
+flat timing does, by the figures in the read-back table below. Until the
+models carry the derates, time hold at the block's ports flat, or add those
+figures as margin.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` runs ``scripts/check_views.py``, which reads every view
+back and fails where one does not hold:
+
+=====================  ==========================================================================
+check                  what it reads and what it compares
+=====================  ==========================================================================
+``gds``                the GDS in KLayout: exactly one top cell, with the LEF macro's name, and
+                       its bounding box equal to the LEF ``SIZE`` at the origin within 1 nm
+``lef pins``           the LEF's signal pins against the ports table of ``doc/interface.rst``:
+                       the same 132 names
+``lef edge``           every shape of every signal pin touches the south edge, inside the macro
+``lef layers``         every signal pin shape on M1 to M7
+``lef order``          the pins sorted west to east in exactly the interface's order
+``lef VDD``, ``VSS``   each supply pin present, with its use, and every shape on M9
+``model`` *corner*     each model's nominal voltage and temperature equal those of the kit's
+                       Liberty at that corner
+``netlist``            the netlist read into OpenSTA with the kit's SS Liberty and the SRAMs'
+                       Liberty: it links, has 132 ports, every cell has a Liberty cell and none
+                       is a tap, fill or decap
+``sdc`` *mode*         the written SDC has no variable or ``source``, reads against the netlist
+                       and the SS SPEF without a warning, and gives every port the slack that
+                       the source SDC gives it within the tolerance
+``models``             port setup and hold through a one-instance top, against flat timing
+=====================  ==========================================================================
+
+Flat timing reads the hand-off netlist into OpenSTA with the corner's
+libraries, the corner's SPEF and ``constraints/limonite_map.func.sdc``, one
+corner a session, and takes the worst setup and hold slack of every port. The
+top is a netlist with one instance of ``limonite_map``, read into OpenROAD
+with the technology LEF, the block's LEF, the corner's model and the kit's
+buffers for the driving cells. It is timed with the hand-off
+``limonite_map.func.sdc``, in which the port budgets are moved from the
+reference register to the clock port by that register's late and early clock
+arrival in the flat session, and the path groups and SRAM derates, which name
+cells inside the block, are left out. The differences, model less flat, are
+tabled by corner and port group. A positive figure means that the top sees
+more slack than flat timing.
+
+The tolerance is 5 ps. The models hold scalar setup and hold values, so they
+cannot follow the slew from the equalizer's buffer or at the clock port, which
+moves a port's slack by a few ps, and 5 ps stays below the 8 ps hold
+uncertainty, which the top relies on for its own margin. The written SDC and
+the source SDC differ by less than 1 ps, because the reference register of
+the written file is chosen with all three corners loaded.
+
+The last run on the routed database of run 06 (commit 32a20dd, before its
+ECO round) gave these differences in ps:
+
+======  ======================================  ==========  ==========
+corner  port group                              setup (ps)   hold (ps)
+======  ======================================  ==========  ==========
+SS      in_data                                     +12.32      +22.15
+SS      in_valid, in_type, in_frame_start           +10.85      +20.62
+SS      rst_n                                       +22.98      +18.75
+SS      out_valid, out_type, out_frame_start         +8.53      +13.87
+SS      out_llr                                      +8.71      +13.75
+TT      in_data                                     +11.57      +13.59
+TT      in_valid, in_type, in_frame_start           +10.50      +12.38
+TT      rst_n                                       +19.99      +11.40
+TT      out_valid, out_type, out_frame_start         +3.45      +12.84
+TT      out_llr                                      +3.66      +12.78
+FF      in_data                                     +11.02       +9.02
+FF      in_valid, in_type, in_frame_start           +10.09       +7.99
+FF      rst_n                                       +18.22       +8.37
+FF      out_valid, out_type, out_frame_start         +0.66      +12.00
+FF      out_llr                                      +0.84      +11.81
+======  ======================================  ==========  ==========
+
+The scan ports are untimed in the functional mode, flat and through the model.
+
+Every other check passed: the GDS and LEF agree at 180.846 x 91.530 um, the
+132 pins are in order on M5 at the south edge, VDD and VSS have 17 M9 shapes
+each, the netlist links with 56,774 cells, and the written SDC files give
+the source SDC's port slack within 0.79 ps (func, 114 ports timed) and
+0.19 ps (shift, 125 ports). The models are optimistic at every timed port.
+The input figures grow with the length of the port's path (``rst_n``, whose
+fan-out spans the die, is the largest), which matches the 5% derates missing
+on the paths inside the block. The top's derates do reach the model's
+clock-to-output arcs, which are cell delays, so output setup comes within
+9 ps, but not its scalar setup and hold values. Output hold stays 12 to 14 ps
+optimistic at every corner, where the one clock-to-output arc serves hold as
+well.
+``check-views`` fails on these models until they carry the derates.
+
 The project's own checks
 ------------------------
 

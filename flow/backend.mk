@@ -16,7 +16,8 @@ CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p
 
 .PHONY: cts global_route detail_route eco finish views route-picture checks \
   check-scan check-scan-fails check-reset-x check-reset-x-fails check-targets check-targets-fails \
-  check-register-file check-register-file-fails check-clock-slew check-clock-slew-fails
+  check-register-file check-register-file-fails check-clock-slew check-clock-slew-fails \
+  check-views check-views-fails
 
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
@@ -72,6 +73,27 @@ $(VIEWS)/$(DESIGN)_tt.spef: $(VIEWS)/$(DESIGN)_tt.lib
 $(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_ff.lib
 $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc: $(VIEWS)/$(DESIGN).%.sdc: $(VIEWS)/$(DESIGN)_ss.lib
 	$(call stage,views_$*,VIEW=$* $(OPENROAD) $(FLOW)/views.tcl)
+
+# Read every view back: GDS against LEF, pins, netlist, SDC, and the models against flat timing
+check-views: $(VIEW_FILES)
+	@scripts/check_views.py --views $(VIEWS) --work $(BUILD)/check_views
+
+# A copy of the views with in_data[31] and in_data[30] swapped in the LEF and the FF model in place of SS
+PLANTED_VIEWS := $(BUILD)/planted/views
+check-views-fails: $(VIEW_FILES)
+	@rm -rf $(PLANTED_VIEWS) && mkdir -p $(PLANTED_VIEWS)
+	@for file in $(VIEW_FILES); do ln -s $$(realpath $$file) $(PLANTED_VIEWS)/; done
+	@rm $(PLANTED_VIEWS)/$(DESIGN).lef $(PLANTED_VIEWS)/$(DESIGN)_ss.lib
+	@sed -e 's/in_data\[31\]/swapped/g' -e 's/in_data\[30\]/in_data[31]/g' -e 's/swapped/in_data[30]/g' \
+	  $(VIEWS)/$(DESIGN).lef > $(PLANTED_VIEWS)/$(DESIGN).lef
+	@cp $(VIEWS)/$(DESIGN)_ff.lib $(PLANTED_VIEWS)/$(DESIGN)_ss.lib
+	@if scripts/check_views.py --views $(PLANTED_VIEWS) --work $(BUILD)/planted/check_views \
+	    > $(LOGS)/check_views_planted.log 2>&1; then \
+	  cat $(LOGS)/check_views_planted.log; echo "check-views-fails: the planted views passed"; exit 1; fi
+	@grep "^FAIL" $(LOGS)/check_views_planted.log
+	@if [ $$(grep -cE "^FAIL (lef order|model SS corner):" $(LOGS)/check_views_planted.log) -ne 2 ]; then \
+	  echo "check-views-fails: the swapped pins or the misplaced model went unseen"; exit 1; fi
+	@echo "check-views-fails: the swapped pins and the FF model in place of SS were rejected"
 
 # Cell models for simulation under the flavours' names. The platform ships only _R models, and a delay on
 # each flop output keeps zero-delay clock-tree buffers from racing the data.
