@@ -238,13 +238,22 @@ budgets then count from the clock pin of one register, the one nearest the
 mean clock arrival at every corner (``-reference_pin``). That register is in
 the hand-off netlist, so the files need nothing outside the hand-off set.
 
-Note that the models carry no on-chip variation. ``write_timing_model`` sets
-the SDC's derates aside while it characterizes the block, so every arc is
-nominal, and each clock-to-output arc serves both setup and hold. A top that
-times the block through a model therefore reads its port slack better than
-flat timing does, by the figures in the read-back table below. Until the
-models carry the derates, time hold at the block's ports flat, or add those
-figures as margin.
+``write_timing_model`` sets the SDC's derates aside while it characterizes
+the block, so its arcs are nominal. A top's own derates reach the model's
+clock-to-output arcs, which are cell delays, but not the setup and hold
+values at its inputs. The corner session therefore replaces each of those
+values with the margin that OpenSTA finds with the block's derates in force:
+the data arrival from the port to the register, less the capture clock's
+latency, plus the register's setup or hold time, as ``write_timing_model``
+computes it. A top must derate the model's arcs as it derates its own cells
+and leave the check values as they are.
+
+Note that each clock-to-output arc holds the slowest path, and the top reads
+it for hold as well. Flat timing takes the fastest path for hold, which is
+about 12 ps shorter at every corner (``out_valid`` at FF: 280.3 ps in the
+model's arc for a falling output at 10 fF, 267.8 ps flat before the early
+derate). Until the models carry the fastest path too, time hold at the
+block's outputs flat, or add the figures of the table below as margin.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -287,32 +296,33 @@ cells inside the block, are left out. The differences, model less flat, are
 tabled by corner and port group. A positive figure means that the top sees
 more slack than flat timing.
 
-The tolerance is 5 ps. The models hold scalar setup and hold values, so they
-cannot follow the slew from the equalizer's buffer or at the clock port, which
-moves a port's slack by a few ps, and 5 ps stays below the 8 ps hold
-uncertainty, which the top relies on for its own margin. The written SDC and
-the source SDC differ by less than 1 ps, because the reference register of
-the written file is chosen with all three corners loaded.
+The tolerance is 5 ps, for the SDC comparison as well. The models hold
+scalar setup and hold values, so they cannot follow the slew from the
+equalizer's buffer, which moves an input's slack by a ps or two (the inputs
+agree within 2.1 ps at TT and FF). A larger error is worth a look, and 5 ps
+stays below the 8 ps hold uncertainty, which the top counts on for its own
+margin. The written SDC files differ from the source by less than 1 ps,
+because their reference register is chosen with all three corners loaded.
 
-The last run on the routed database of run 06 (commit 32a20dd, before its
-ECO round) gave these differences in ps:
+``make check-views`` on the routed database of run 06 (commit 32a20dd,
+before its ECO round) gave these differences in ps:
 
 ======  ======================================  ==========  ==========
 corner  port group                              setup (ps)   hold (ps)
 ======  ======================================  ==========  ==========
-SS      in_data                                     +12.32      +22.15
-SS      in_valid, in_type, in_frame_start           +10.85      +20.62
-SS      rst_n                                       +22.98      +18.75
+SS      in_data                                     -11.16       +6.29
+SS      in_valid, in_type, in_frame_start            -7.86       +6.27
+SS      rst_n                                        -1.30       +3.87
 SS      out_valid, out_type, out_frame_start         +8.53      +13.87
 SS      out_llr                                      +8.71      +13.75
-TT      in_data                                     +11.57      +13.59
-TT      in_valid, in_type, in_frame_start           +10.50      +12.38
-TT      rst_n                                       +19.99      +11.40
+TT      in_data                                      +0.20       +1.66
+TT      in_valid, in_type, in_frame_start            +0.21       +1.64
+TT      rst_n                                        +1.47       -0.13
 TT      out_valid, out_type, out_frame_start         +3.45      +12.84
 TT      out_llr                                      +3.66      +12.78
-FF      in_data                                     +11.02       +9.02
-FF      in_valid, in_type, in_frame_start           +10.09       +7.99
-FF      rst_n                                       +18.22       +8.37
+FF      in_data                                      +1.57       -0.84
+FF      in_valid, in_type, in_frame_start            +1.56       -0.83
+FF      rst_n                                        +2.09       -1.34
 FF      out_valid, out_type, out_frame_start         +0.66      +12.00
 FF      out_llr                                      +0.84      +11.81
 ======  ======================================  ==========  ==========
@@ -323,15 +333,23 @@ Every other check passed: the GDS and LEF agree at 180.846 x 91.530 um, the
 132 pins are in order on M5 at the south edge, VDD and VSS have 17 M9 shapes
 each, the netlist links with 56,774 cells, and the written SDC files give
 the source SDC's port slack within 0.79 ps (func, 114 ports timed) and
-0.19 ps (shift, 125 ports). The models are optimistic at every timed port.
-The input figures grow with the length of the port's path (``rst_n``, whose
-fan-out spans the die, is the largest), which matches the 5% derates missing
-on the paths inside the block. The top's derates do reach the model's
-clock-to-output arcs, which are cell delays, so output setup comes within
-9 ps, but not its scalar setup and hold values. Output hold stays 12 to 14 ps
-optimistic at every corner, where the one clock-to-output arc serves hold as
-well.
-``check-views`` fails on these models until they carry the derates.
+0.19 ps (shift, 125 ports). The check fails on the models, at 12 of the 30
+timed figures. At TT and FF every input is within 2.1 ps and output setup
+within 3.7 ps. The misses are these:
+
+- Output hold, 11.8 to 13.9 ps optimistic at every corner, from the single
+  clock-to-output arc described above.
+- At SS, input setup is up to 11.2 ps pessimistic, input hold 6.3 ps and
+  output setup 8.7 ps optimistic. The three move together, as the clock
+  inside the model arriving earlier than in flat timing would move them. The
+  model is written with no slew at the clock port, where flat timing has the
+  51 ps that the BUFx4 driver gives at SS (about 27 ps at FF). A model written with
+  that slew on ``clk`` moved all three the other way, by 13 to 20 ps, so the
+  slew alone does not account for them, and the models are left without it.
+
+Before the setup and hold values carried the derates, the inputs were up to
+23 ps optimistic (``rst_n`` setup at SS, whose paths span the die), 10 to
+12 ps at TT and FF.
 
 The project's own checks
 ------------------------

@@ -54,4 +54,45 @@ set_parasitic_layers
 extract_wires $views_dir/${design}_$corner.spef
 read_spef $views_dir/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+
+# Put the block's derates into the setup and hold values. write_timing_model sets the SDC's derates aside
+# while it characterizes, and a top's own derates reach the model's delay arcs but not its check values.
+set channel [open $views_dir/${design}_$corner.lib]
+set model [read $channel]
+close $channel
+set changed 0
+foreach port [lsort [lmap one [all_inputs -no_clocks] { get_full_name $one }]] {
+  set pattern "pin\\(\"[string map {[ \\[ ] \\]} $port]\"\\)"
+  if {![regexp -indices $pattern $model found]} continue
+  set start [lindex $found 0]
+  set end [string first "\n    \}" $model $start]
+  if {$end < 0} {
+    error "views: no end to pin $port in the model"
+  }
+  set block [string range $model $start [expr {$end - 1}]]
+  foreach {side type} {max setup_rising min hold_rising} {
+    foreach edge {rise fall} {
+      set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side -group_path_count 1]
+      if {![llength $ends] || [[lindex $ends 0] is_unconstrained]} continue
+      set path_end [lindex $ends 0]
+      set data [expr {[$path_end data_arrival_time] - [[[$path_end path] start_path] arrival]}]
+      set clock [$path_end target_clk_delay]
+      set margin [expr {$side eq "max" ? $data - $clock : $clock - $data}]
+      set value [format %.5f [sta::time_sta_ui [expr {$margin + [$path_end margin]}]]]
+      set check [string first "timing_type : $type;" $block]
+      set table [string first "${edge}_constraint(scalar)" $block $check]
+      if {$check < 0 || $table < 0} {
+        error "views: $port has no $type $edge value in the model"
+      }
+      regexp -start $table -indices {values\("([-\d.]+)"\)} $block - number
+      set block [string replace $block {*}$number $value]
+      incr changed
+    }
+  }
+  set model [string replace $model $start [expr {$end - 1}] $block]
+}
+set channel [open $views_dir/${design}_$corner.lib w]
+puts -nonewline $channel $model
+close $channel
+puts "views: $changed setup and hold values with the block's derates"
 puts "views: $views_dir/${design}_$corner.lib and .spef written"

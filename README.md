@@ -65,6 +65,11 @@ Open:
   routing keeps a larger hold margin at the SRAM inputs.
 - `make signoff` has not yet run to the end on one commit with every check
   passing.
+- `make check-views` fails on the Liberty models. Through a one-instance top
+  they read output hold 12 to 14 ps better than flat timing at every corner,
+  because each clock-to-output arc holds the slowest path, and at SS they
+  differ from flat timing by up to 11 ps at the inputs and at output setup.
+  Every other view reads back clean (`doc/backend.rst`).
 
 Known weaknesses:
 
@@ -72,9 +77,6 @@ Known weaknesses:
   run. A top level that times the block flat may see a few ps less.
 - Seven mutants survive, all on clock-gate enables or reset terms that no
   output shows. The control-logic score sits exactly at its 70% bar.
-- The scan flush compares each pattern for 64 cycles beyond the chain's
-  length, and under Icarus its per-chain count of compared bits is that
-  window, not the chain's length.
 - `rst_n` fans out unregistered over the die and gives the worst setup path
   (`rst_n` to a register-file clock-gate enable).
 - The ECO stage has not yet run a repair round to the end. Its attempts made
@@ -102,6 +104,7 @@ which needs 24 GB of memory with 12 threads, so run nothing heavy beside it.
 | `make synth`, `floorplan`, `pdn`, `place` | the front of the flow, a database per stage under `build/limonite_map` |
 | `make cts`, `global_route`, `detail_route`, `eco`, `finish` | clock tree, routing, the ECO round, fill, final database and GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make check-views` | reads every hand-off view back against the layout and flat timing |
 | `make signoff` | every stage, the sign-off command and the project's own checks |
 | `tb/run_bench.sh` | the six testbench runs on the RTL |
 | `python3 model/check_model.py` | the reference model's self-check |
