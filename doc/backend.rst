@@ -252,7 +252,9 @@ Note that each clock-to-output arc holds the slowest path, and the top reads
 it for hold as well. Flat timing takes the fastest path for hold, which is
 about 12 ps shorter at every corner (``out_valid`` at FF: 280.3 ps in the
 model's arc for a falling output at 10 fF, 267.8 ps flat before the early
-derate). Until the models carry the fastest path too, time hold at the
+derate). A second arc for the fastest path in the same model does not serve,
+because OpenSTA read it at the first arc's delays. Until the models carry the
+fastest path in a form that OpenSTA reads, you should time hold at the
 block's outputs flat, or add the figures of the table below as margin.
 
 Reading the views back
@@ -343,13 +345,14 @@ within 3.7 ps. The misses are these:
   output setup 8.7 ps optimistic. The three move together, as the clock
   inside the model arriving earlier than in flat timing would move them. The
   model is written with no slew at the clock port, where flat timing has the
-  51 ps that the BUFx4 driver gives at SS (about 27 ps at FF). A model written with
-  that slew on ``clk`` moved all three the other way, by 13 to 20 ps, so the
-  slew alone does not account for them, and the models are left without it.
+  51 ps that the BUFx4 driver gives at SS (about 27 ps at FF). A model
+  written with that slew on ``clk`` moved all three the other way, by 13 to
+  20 ps, so the slew alone does not account for them, and the models are
+  left without it.
 
 Before the setup and hold values carried the derates, the inputs were up to
-23 ps optimistic (``rst_n`` setup at SS, whose paths span the die), 10 to
-12 ps at TT and FF.
+23 ps optimistic (``rst_n`` setup at SS, whose paths span the die), and 8
+to 20 ps at TT and FF.
 
 The project's own checks
 ------------------------

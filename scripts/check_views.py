@@ -51,7 +51,11 @@ def judge(good, label, text):
 
 def run(command, log, environment=None, marker=None):
     """Run a tool, keep its output in a log, and stop unless it ends well and prints its marker."""
-    result = subprocess.run(command, env=dict(os.environ, **(environment or {})), capture_output=True, text=True)
+    try:
+        result = subprocess.run(command, env=dict(os.environ, **(environment or {})), capture_output=True, text=True,
+                                timeout=3600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"{command[0]} did not run: {error}")
     log.write_text(result.stdout + result.stderr)
     if result.returncode or (marker and marker not in result.stdout):
         print(result.stdout[-3000:], result.stderr[-2000:])
