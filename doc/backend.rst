@@ -238,27 +238,155 @@ is a guide only: sign-off computes the drop from the workload's activity with
 Hand-off views
 --------------
 
-``make views`` writes into ``build/limonite_map/views``:
+The PHY top places ``limonite_map`` four times as a hard macro. ``make views``
+writes what it needs into ``build/limonite_map/views``:
 
-============================  ================================================================
-file                          contents
-============================  ================================================================
-``limonite_map.lef``          abstract, with occupied layers bloated
-``limonite_map.v``            netlist
-``limonite_map.sdc``          the flow's constraints with the tree built, as written by OpenSTA
-``limonite_map_ss.lib``       timing model at SS, likewise ``_tt`` and ``_ff``
-``limonite_map_ss.spef``      parasitics of the routed wires, likewise ``_tt`` and ``_ff``
-============================  ================================================================
+=============================  ================================================================
+file                           contents
+=============================  ================================================================
+``limonite_map.gds``           layout, a copy of ``final.gds``
+``limonite_map.lef``           abstract, with occupied layers bloated
+``limonite_map.v``             netlist, without taps, fill and decap
+``limonite_map_ss.lib``        timing model at SS, likewise ``_tt`` and ``_ff``
+``limonite_map_ss.spef``       parasitics of the routed wires, likewise ``_tt`` and ``_ff``
+``limonite_map.func.sdc``      functional mode, as OpenSTA writes it from
+                               ``constraints/limonite_map.func.sdc``
+``limonite_map.shift.sdc``     scan shift mode, likewise from ``limonite_map.shift.sdc``
+``limonite_map.model.sdc``     the flow's constraints with the tree built, without
+                               ``set_driving_cell``, from which the models are written
+=============================  ================================================================
 
 Each timing model is written in an OpenROAD session of its own with only its
 corner loaded. With several corners loaded, the fast model would get the slow
 corner's clock-to-output and hide hold misses at the top. The models are
-written from ``limonite_map.model.sdc``, the written SDC without its
-``set_driving_cell`` lines. With a driving cell on the clock port,
-``write_timing_model`` counts that driver into every arc, and the top would
-read hold from the block about 25 ps better than flat timing does. ASAP7 has
-one set of extraction rules, so the three SPEF files hold the same
+written from ``limonite_map.model.sdc``. With a driving cell on the clock
+port, ``write_timing_model`` counts that driver into every arc, and the top
+would read hold from the block about 25 ps better than flat timing does.
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 parasitics.
+
+The mode SDC files are written by OpenSTA after it has read the mode's
+constraints with the SS parasitics and the libraries of all three corners,
+so every variable and sourced file is resolved into plain values. The port
+budgets then count from the clock pin of one register, the one nearest the
+mean clock arrival at every corner (``-reference_pin``). That register is in
+the hand-off netlist, so the files need nothing outside the hand-off set.
+
+``write_timing_model`` sets the SDC's derates aside while it characterizes
+the block, so its arcs are nominal. A top's own derates reach the model's
+clock-to-output arcs, which are cell delays, but not the setup and hold
+values at its inputs. The corner session therefore replaces each of those
+values with the margin that OpenSTA finds with the block's derates in force:
+the data arrival from the port to the register, less the capture clock's
+latency, plus the register's setup or hold time, as ``write_timing_model``
+computes it. A top must derate the model's arcs as it derates its own cells
+and leave the check values as they are.
+
+Note that each clock-to-output arc holds the slowest path, and the top reads
+it for hold as well. Flat timing takes the fastest path for hold, which is
+about 12 ps shorter at every corner (``out_valid`` at FF: 280.3 ps in the
+model's arc for a falling output at 10 fF, 267.8 ps flat before the early
+derate). A second arc for the fastest path in the same model does not serve,
+because OpenSTA read it at the first arc's delays. Until the models carry the
+fastest path in a form that OpenSTA reads, you should time hold at the
+block's outputs flat, or add the figures of the table below as margin.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` runs ``scripts/check_views.py``, which reads every view
+back and fails where one does not hold:
+
+=====================  ==========================================================================
+check                  what it reads and what it compares
+=====================  ==========================================================================
+``gds``                the GDS in KLayout: exactly one top cell, with the LEF macro's name, and
+                       its bounding box equal to the LEF ``SIZE`` at the origin within 1 nm
+``lef pins``           the LEF's signal pins against the ports table of ``doc/interface.rst``:
+                       the same 132 names
+``lef edge``           every shape of every signal pin touches the south edge, inside the macro
+``lef layers``         every signal pin shape on M1 to M7
+``lef order``          the pins sorted west to east in exactly the interface's order
+``lef VDD``, ``VSS``   each supply pin present, with its use, and every shape on M9
+``model`` *corner*     each model's nominal voltage and temperature equal those of the kit's
+                       Liberty at that corner
+``netlist``            the netlist read into OpenSTA with the kit's SS Liberty and the SRAMs'
+                       Liberty: it links, has 132 ports, every cell has a Liberty cell and none
+                       is a tap, fill or decap
+``sdc`` *mode*         the written SDC has no variable or ``source``, reads against the netlist
+                       and the SS SPEF without a warning, and gives every port the slack that
+                       the source SDC gives it within the tolerance
+``models``             port setup and hold through a one-instance top, against flat timing
+=====================  ==========================================================================
+
+Flat timing reads the hand-off netlist into OpenSTA with the corner's
+libraries, the corner's SPEF and ``constraints/limonite_map.func.sdc``, one
+corner a session, and takes the worst setup and hold slack of every port. The
+top is a netlist with one instance of ``limonite_map``, read into OpenROAD
+with the technology LEF, the block's LEF, the corner's model and the kit's
+buffers for the driving cells. It is timed with the hand-off
+``limonite_map.func.sdc``, in which the port budgets are moved from the
+reference register to the clock port by that register's late and early clock
+arrival in the flat session, and the path groups and SRAM derates, which name
+cells inside the block, are left out. The differences, model less flat, are
+tabled by corner and port group. A positive figure means that the top sees
+more slack than flat timing.
+
+The tolerance is 5 ps, for the SDC comparison as well. The models hold
+scalar setup and hold values, so they cannot follow the slew from the
+equalizer's buffer, which moves an input's slack by a ps or two (the inputs
+agree within 2.1 ps at TT and FF). A larger error is worth a look, and 5 ps
+stays below the 8 ps hold uncertainty, which the top counts on for its own
+margin. The written SDC files differ from the source by less than 1 ps,
+because their reference register is chosen with all three corners loaded.
+
+``make check-views`` on the routed database of run 06 (commit 32a20dd,
+before its ECO round) gave these differences in ps:
+
+======  ======================================  ==========  ==========
+corner  port group                              setup (ps)   hold (ps)
+======  ======================================  ==========  ==========
+SS      in_data                                     -11.16       +6.29
+SS      in_valid, in_type, in_frame_start            -7.86       +6.27
+SS      rst_n                                        -1.30       +3.87
+SS      out_valid, out_type, out_frame_start         +8.53      +13.87
+SS      out_llr                                      +8.71      +13.75
+TT      in_data                                      +0.20       +1.66
+TT      in_valid, in_type, in_frame_start            +0.21       +1.64
+TT      rst_n                                        +1.47       -0.13
+TT      out_valid, out_type, out_frame_start         +3.45      +12.84
+TT      out_llr                                      +3.66      +12.78
+FF      in_data                                      +1.57       -0.84
+FF      in_valid, in_type, in_frame_start            +1.56       -0.83
+FF      rst_n                                        +2.09       -1.34
+FF      out_valid, out_type, out_frame_start         +0.66      +12.00
+FF      out_llr                                      +0.84      +11.81
+======  ======================================  ==========  ==========
+
+The scan ports are untimed in the functional mode, flat and through the model.
+
+Every other check passed: the GDS and LEF agree at 180.846 x 91.530 um, the
+132 pins are in order on M5 at the south edge, VDD and VSS have 17 M9 shapes
+each, the netlist links with 56,774 cells, and the written SDC files give
+the source SDC's port slack within 0.79 ps (func, 114 ports timed) and
+0.19 ps (shift, 125 ports). The check fails on the models, at 12 of the 30
+timed figures. At TT and FF every input is within 2.1 ps and output setup
+within 3.7 ps. The misses are these:
+
+- Output hold, 11.8 to 13.9 ps optimistic at every corner, from the single
+  clock-to-output arc described above.
+- At SS, input setup is up to 11.2 ps pessimistic, input hold 6.3 ps and
+  output setup 8.7 ps optimistic. The three move together, as the clock
+  inside the model arriving earlier than in flat timing would move them. The
+  model is written with no slew at the clock port, where flat timing has the
+  51 ps that the BUFx4 driver gives at SS (about 27 ps at FF). A model
+  written with that slew on ``clk`` moved all three the other way, by 13 to
+  20 ps, so the slew alone does not account for them, and the models are
+  left without it.
+
+Before the setup and hold values carried the derates, the inputs were up to
+23 ps optimistic (``rst_n`` setup at SS, whose paths span the die), and 8
+to 20 ps at TT and FF.
 
 The project's own checks
 ------------------------
@@ -266,7 +394,8 @@ The project's own checks
 These checks cover what sign-off does not measure. Each prints its progress
 and ends with a ``PASS`` or ``FAIL`` line, and each fails when it cannot run:
 a missing file, a report that it cannot read, or a simulation that does not
-finish. ``make checks`` runs them all.
+finish. ``make checks`` runs all of them but ``check-views``, which
+``make signoff`` runs after them.
 
 =========================  ===================================  ============================================================
 target                     script                               passes when
@@ -282,6 +411,8 @@ target                     script                               passes when
                                                                 met at SS with 5% OCV in each read-port path group
 ``check-clock-slew``       ``scripts/check_clock_slew.py``      every clock-tree pin within the SDC's clock-path transition
                                                                 limit, in every mode and at every corner
+``check-views``            ``scripts/check_views.py``           every hand-off view reads back and agrees with the layout
+                                                                and with flat timing (see `Reading the views back`_)
 =========================  ===================================  ============================================================
 
 Scan flush
@@ -293,11 +424,29 @@ under the ``_R`` names, so ``build/limonite_map/sim/cells.v`` is a copy of
 them under the ``_L`` and ``_SL`` names, with a 10 ps delay on every flop
 output so that the zero-delay clock-tree buffers do not race the data. With
 ``scan_en`` at 1, the bench shifts an independent pseudo-random sequence into
-each of the 8 chains for the longest chain's length plus 64 cycles. An SDFH
-flop has only QN, so each stage inverts: the bit sent in cycle ``t`` must
-leave a chain of ``L`` flops in cycle ``t + L - 1``, inverted when ``L`` is
-odd. The chain lengths come from the stitching report,
+each of the 8 chains for twice the longest chain's length plus 64 cycles, and
+writes what enters and leaves every chain in each cycle to
+``sim/flush/trace.txt``. The script then compares each chain in Python. An
+SDFH flop has only QN, so each stage inverts: the bit sent in cycle ``t``
+must leave a chain of ``L`` flops in cycle ``t + L - 1``, inverted when ``L``
+is odd. The chain lengths come from the stitching report,
 ``reports/scan_chains.rpt``, and must add up to the netlist's scan flops.
+
+Every output bit from cycle ``L - 1`` on is compared, so each chain is
+filled and then emptied at least once. A bit that is unknown is counted
+apart and not as compared. A chain passes with no wrong and no unknown bit
+and at least ``L + 64`` bits compared, and the script prints for each chain
+its length and the bits that it compared:
+
+.. code-block:: text
+
+    pass chain 0: 699 flops, 766 bits compared, 0 wrong, 0 unknown
+    pass chain 1: 700 flops, 765 bits compared, 0 wrong, 0 unknown
+
+The bench used to count inside its own loops, and under Icarus the count that
+it printed was its compare window (65 or 66 for every chain), not the bits
+that it had compared. Counting from the trace in Python avoids that, and the run
+on the routed database of run 06 took 2.5 minutes.
 
 Control outputs after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -361,4 +510,6 @@ target                           planted fault
 ``check-targets-fails``          every second standard cell swapped to its SLVT twin
 ``check-register-file-fails``    one overflowed gcell across the die in the congestion report
 ``check-clock-slew-fails``       the functional SDC limits clock-path transition to 5 ps
+``check-views-fails``            ``in_data[31]`` and ``in_data[30]`` swapped in the LEF, and the
+                                 FF model in place of the SS model
 ===============================  ===============================================================
