@@ -10,7 +10,7 @@ MODE_SDC := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
 VIEWS_INPUTS := $(BACKEND_COMMON) $(BUILD)/final.odb $(FLOW)/views.tcl $(MODE_SDC)
 VIEWS := $(BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .func.sdc .shift.sdc \
-  _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef)
+  _ss.lib _tt.lib _ff.lib _ss_early.lib _tt_early.lib _ff_early.lib _ss.spef _tt.spef _ff.spef)
 SIM := $(BUILD)/sim
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 
@@ -60,15 +60,16 @@ route-picture: runs/$(DESIGN).route.png
 runs/$(DESIGN).route.png: $(BUILD)/final.odb flow/lib/picture.tcl
 	$(call stage,route_picture,QT_QPA_PLATFORM=offscreen PICTURE=$@ DATABASE=$< $(OPENROAD) flow/lib/picture.tcl)
 
-# Hand-off views: abstract, GDS and netlist, one session for each corner's timing model and parasitics,
-# then one for each mode's SDC, which names a register by the SS parasitics
+# Hand-off views: abstract, GDS and netlist, one session for each corner's late and early timing models
+# and parasitics, then one for each mode's SDC, which names a register by the SS parasitics
 $(BUILD)/views.digest: $(BUILD)/final.odb FORCE
 	$(call digest,$(VIEWS_INPUTS),$(TOOLS))
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/views.digest
 	$(call stage,views_abstract,VIEW=abstract $(OPENROAD) $(FLOW)/views.tcl)
-$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).model.sdc: $(VIEWS)/$(DESIGN).lef
+$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).flow.sdc: $(VIEWS)/$(DESIGN).lef
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).lef
 	$(call stage,views_$*,VIEW=$* $(OPENROAD) $(FLOW)/views.tcl)
+$(VIEWS)/$(DESIGN)_%_early.lib: $(VIEWS)/$(DESIGN)_%.lib ;
 $(VIEWS)/$(DESIGN)_ss.spef: $(VIEWS)/$(DESIGN)_ss.lib
 $(VIEWS)/$(DESIGN)_tt.spef: $(VIEWS)/$(DESIGN)_tt.lib
 $(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_ff.lib
@@ -79,22 +80,31 @@ $(VIEWS)/$(DESIGN).func.sdc $(VIEWS)/$(DESIGN).shift.sdc: $(VIEWS)/$(DESIGN).%.s
 check-views: $(VIEW_FILES)
 	@scripts/check_views.py --views $(VIEWS) --work $(BUILD)/check_views
 
-# A copy of the views with in_data[31] and in_data[30] swapped in the LEF and the FF model in place of SS
+# A copy of the views with in_data[31] and in_data[30] swapped in the LEF, the FF models in place of the SS
+# ones, and a second copy without the TT early model
 PLANTED_VIEWS := $(BUILD)/planted/views
 check-views-fails: $(VIEW_FILES)
-	@rm -rf $(PLANTED_VIEWS) && mkdir -p $(PLANTED_VIEWS)
-	@for file in $(VIEW_FILES); do ln -s $$(realpath $$file) $(PLANTED_VIEWS)/; done
-	@rm $(PLANTED_VIEWS)/$(DESIGN).lef $(PLANTED_VIEWS)/$(DESIGN)_ss.lib
+	@rm -rf $(PLANTED_VIEWS) $(PLANTED_VIEWS)_missing && mkdir -p $(PLANTED_VIEWS) $(PLANTED_VIEWS)_missing
+	@for file in $(VIEW_FILES); do ln -s $$(realpath $$file) $(PLANTED_VIEWS)/; ln -s $$(realpath $$file) $(PLANTED_VIEWS)_missing/; done
+	@rm $(PLANTED_VIEWS)/$(DESIGN).lef $(PLANTED_VIEWS)/$(DESIGN)_ss.lib $(PLANTED_VIEWS)/$(DESIGN)_ss_early.lib
 	@sed -e 's/in_data\[31\]/swapped/g' -e 's/in_data\[30\]/in_data[31]/g' -e 's/swapped/in_data[30]/g' \
 	  $(VIEWS)/$(DESIGN).lef > $(PLANTED_VIEWS)/$(DESIGN).lef
 	@cp $(VIEWS)/$(DESIGN)_ff.lib $(PLANTED_VIEWS)/$(DESIGN)_ss.lib
+	@cp $(VIEWS)/$(DESIGN)_ff_early.lib $(PLANTED_VIEWS)/$(DESIGN)_ss_early.lib
 	@if scripts/check_views.py --views $(PLANTED_VIEWS) --work $(BUILD)/planted/check_views \
 	    > $(LOGS)/check_views_planted.log 2>&1; then \
 	  cat $(LOGS)/check_views_planted.log; echo "check-views-fails: the planted views passed"; exit 1; fi
 	@grep "^FAIL" $(LOGS)/check_views_planted.log
-	@if [ $$(grep -cE "^FAIL (lef order|model SS corner):" $(LOGS)/check_views_planted.log) -ne 2 ]; then \
-	  echo "check-views-fails: the swapped pins or the misplaced model went unseen"; exit 1; fi
-	@echo "check-views-fails: the swapped pins and the FF model in place of SS were rejected"
+	@if [ $$(grep -cE "^FAIL (lef order|model SS corner|model SS early corner):" $(LOGS)/check_views_planted.log) -ne 3 ]; then \
+	  echo "check-views-fails: the swapped pins or a misplaced model went unseen"; exit 1; fi
+	@rm $(PLANTED_VIEWS)_missing/$(DESIGN)_tt_early.lib
+	@if scripts/check_views.py --views $(PLANTED_VIEWS)_missing --work $(BUILD)/planted/check_views_missing \
+	    > $(LOGS)/check_views_missing.log 2>&1; then \
+	  cat $(LOGS)/check_views_missing.log; echo "check-views-fails: the views without the TT early model passed"; exit 1; fi
+	@grep "^FAIL" $(LOGS)/check_views_missing.log
+	@if ! grep -q "^FAIL views: missing .*$(DESIGN)_tt_early.lib" $(LOGS)/check_views_missing.log; then \
+	  echo "check-views-fails: the missing TT early model went unseen"; exit 1; fi
+	@echo "check-views-fails: the swapped pins, the FF models in place of SS and the missing TT early model were rejected"
 
 # Cell models for simulation under the flavours' names. The platform ships only _R models, and a delay on
 # each flop output keeps zero-delay clock-tree buffers from racing the data.

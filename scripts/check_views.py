@@ -166,7 +166,7 @@ def main():
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     names = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v"]
-    names += [f"{DESIGN}_{corner.lower()}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    names += [f"{DESIGN}_{corner.lower()}{kind}" for corner in CORNERS for kind in (".lib", "_early.lib", ".spef")]
     names += [f"{DESIGN}.{mode}.sdc" for mode in MODES]
     for name in names:
         if not (views / name).is_file():
@@ -216,17 +216,19 @@ def main():
     # Hold each model's operating point to the kit's Liberty of its corner
     kit = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM"
     for corner in CORNERS:
-        conditions = []
-        for path in (views / f"{DESIGN}_{corner.lower()}.lib", *kit.glob(f"asap7sc7p5t_INVBUF_LVT_{corner}_nldm_*.lib*")):
-            opener = gzip.open if path.suffix == ".gz" else open
-            with opener(path, "rt") as channel:
-                head = channel.read(20000)
-            found = [re.search(rf"nom_{item}\s*:\s*([-\d.]+)", head) for item in ("voltage", "temperature")]
-            conditions.append(tuple(float(value.group(1)) for value in found if value))
-        good = len(conditions) == 2 and len(conditions[0]) == 2 and conditions[0] == conditions[1]
-        judge(good, f"model {corner} corner", f"{DESIGN}_{corner.lower()}.lib at "
-              + " V, ".join(f"{value:g}" for value in conditions[0]) + f" C, the kit's {corner} at "
-              + (" V, ".join(f"{value:g}" for value in conditions[1]) + " C" if len(conditions) == 2 else "none found"))
+        for suffix, label in (("", ""), ("_early", " early")):
+            conditions = []
+            model = views / f"{DESIGN}_{corner.lower()}{suffix}.lib"
+            for path in (model, *kit.glob(f"asap7sc7p5t_INVBUF_LVT_{corner}_nldm_*.lib*")):
+                opener = gzip.open if path.suffix == ".gz" else open
+                with opener(path, "rt") as channel:
+                    head = channel.read(20000)
+                found = [re.search(rf"nom_{item}\s*:\s*([-\d.]+)", head) for item in ("voltage", "temperature")]
+                conditions.append(tuple(float(value.group(1)) for value in found if value))
+            good = len(conditions) == 2 and len(conditions[0]) == 2 and conditions[0] == conditions[1]
+            judge(good, f"model {corner}{label} corner", f"{model.name} at "
+                  + " V, ".join(f"{value:g}" for value in conditions[0]) + f" C, the kit's {corner} at "
+                  + (" V, ".join(f"{value:g}" for value in conditions[1]) + " C" if len(conditions) == 2 else "none found"))
 
     # Read the netlist into OpenSTA with the kit's and the SRAMs' Liberty
     print("views: linking the netlist in OpenSTA")
@@ -269,7 +271,7 @@ def main():
               f"sdc {mode} timing", f"{timed} ports timed, at most {worst:.2f} ps from the source SDC"
               + (f", timed in one only: {', '.join(mismatched[:4])}" if mismatched else ""))
 
-    # Time each corner flat and through a one-instance top on the abstract and the timing model
+    # Time each corner flat and through a one-instance top on the abstract and the late and early models
     top = work / f"{DESIGN}_top.v"
     declarations = "\n".join(f"  {'input' if direction == 'in' else 'output'} {f'[{width - 1}:0] ' if width > 1 else ''}{name};"
                              for name, direction, width in ports)
@@ -294,6 +296,7 @@ def main():
         model = read_ports(run(
             [*shlex.split(args.openroad), "scripts/check_views.tcl"], work / f"model_{corner.lower()}.log",
             dict(environment, STEP="model", CORNER=corner, MODEL=str(views / f"{DESIGN}_{corner.lower()}.lib"),
+                 MODEL_EARLY=str(views / f"{DESIGN}_{corner.lower()}_early.lib"),
                  TOP_NETLIST=str(top), TOP_SDC=str(constraints)),
             f"check_views: model at {corner} done"))
         if len(flat) != len(expected) - 1 or len(model) != len(expected) - 1:

@@ -83,14 +83,15 @@ if {$step eq "flat"} {
   report_ports
 }
 
-# Time a top with one instance of the abstract and the timing model
+# Time a top with one instance of the abstract and the late and early timing models
 if {$step eq "model"} {
   read_lef [lindex [lef_files {}] 0]
   read_lef $views_dir/$design.lef
   foreach lib [liberty_files $corner $base_vt INVBUF] {
     read_liberty $lib
   }
-  read_liberty $::env(MODEL)
+  read_liberty -max $::env(MODEL)
+  read_liberty -min $::env(MODEL_EARLY)
   read_verilog $::env(TOP_NETLIST)
   link_design ${design}_top
   set instances [[ord::get_db_block] getInsts]
