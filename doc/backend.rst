@@ -247,49 +247,63 @@ file                           contents
 ``limonite_map.gds``           layout, a copy of ``final.gds``
 ``limonite_map.lef``           abstract, with occupied layers bloated
 ``limonite_map.v``             netlist, without taps, fill and decap
-``limonite_map_ss.lib``        timing model at SS, likewise ``_tt`` and ``_ff``
+``limonite_map_ss.lib``        late timing model at SS, likewise ``_tt`` and ``_ff``
 ``limonite_map_ss.spef``       parasitics of the routed wires, likewise ``_tt`` and ``_ff``
 ``limonite_map.func.sdc``      functional mode, as OpenSTA writes it from
                                ``constraints/limonite_map.func.sdc``
 ``limonite_map.shift.sdc``     scan shift mode, likewise from ``limonite_map.shift.sdc``
-``limonite_map.model.sdc``     the flow's constraints with the tree built, without
-                               ``set_driving_cell``, from which the models are written
+``limonite_map_ss_early.lib``  early timing model at SS, likewise ``_tt`` and ``_ff``
 =============================  ================================================================
 
-Each timing model is written in an OpenROAD session of its own with only its
-corner loaded. With several corners loaded, the fast model would get the slow
-corner's clock-to-output and hide hold misses at the top. The models are
-written from ``limonite_map.model.sdc``. With a driving cell on the clock
-port, ``write_timing_model`` counts that driver into every arc, and the top
-would read hold from the block about 25 ps better than flat timing does.
-ASAP7 has one set of extraction rules, so the three SPEF files hold the same
-parasitics.
+Each corner's two timing models are written in an OpenROAD session of its
+own with only that corner loaded. With several corners loaded, the fast
+model would get the slow corner's clock-to-output and hide hold misses at
+the top. ASAP7 has one set of extraction rules, so the three SPEF files hold
+the same parasitics.
 
-The mode SDC files are written by OpenSTA after it has read the mode's
-constraints with the SS parasitics and the libraries of all three corners,
-so every variable and sourced file is resolved into plain values. The port
-budgets then count from the clock pin of one register, the one nearest the
-mean clock arrival at every corner (``-reference_pin``). That register is in
-the hand-off netlist, so the files need nothing outside the hand-off set.
+Read the late model for setup and the early one for hold, as OpenSTA does
+with::
 
-``write_timing_model`` sets the SDC's derates aside while it characterizes
-the block, so its arcs are nominal. A top's own derates reach the model's
-clock-to-output arcs, which are cell delays, but not the setup and hold
-values at its inputs. The corner session therefore replaces each of those
-values with the margin that OpenSTA finds with the block's derates in force:
-the data arrival from the port to the register, less the capture clock's
-latency, plus the register's setup or hold time, as ``write_timing_model``
-computes it. A top must derate the model's arcs as it derates its own cells
-and leave the check values as they are.
+    read_liberty -max limonite_map_ss.lib
+    read_liberty -min limonite_map_ss_early.lib
 
-Note that each clock-to-output arc holds the slowest path, and the top reads
-it for hold as well. Flat timing takes the fastest path for hold, which is
-about 12 ps shorter at every corner (``out_valid`` at FF: 280.3 ps in the
-model's arc for a falling output at 10 fF, 267.8 ps flat before the early
-derate). A second arc for the fastest path in the same model does not serve,
-because OpenSTA read it at the first arc's delays. Until the models carry the
-fastest path in a form that OpenSTA reads, you should time hold at the
-block's outputs flat, or add the figures of the table below as margin.
+The two differ only in their clock-to-output arcs. The late model's arcs
+hold the slowest path to each output and the early model's the fastest. The
+setup and hold values at the inputs are the same in both. A top must derate
+the model's arcs as it derates its own cells and leave the check values as
+they are.
+
+The models time the functional mode. The session reads
+``constraints/limonite_map.func.sdc`` with the corner's extracted wires,
+so ``scan_en`` and ``scan_in`` are held at 0 and the models have no check at
+those pins. Time scan shift flat with ``limonite_map.shift.sdc``, which
+leaves more than 2 ns of slack at every scan port. The session then replaces
+what ``write_timing_model`` gives in three ways:
+
+- ``write_timing_model`` sets the SDC's derates aside while it characterizes
+  the block. A top's own derates reach the model's arcs, which are cell
+  delays, but not the setup and hold values at its inputs. Each check value
+  is therefore the margin that OpenSTA finds with the block's derates in
+  force: the data arrival from the port to the register, less the capture
+  clock's latency, plus the register's setup or hold time.
+- ``write_timing_model`` keeps only the slowest path to each output. Each
+  clock-to-output table is measured at every load of its axis, without
+  derates, the slowest path for the late model and the fastest for the
+  early one.
+- Every input keeps the driving cell of the constraints (``BUFx4`` on
+  ``clk``, ``BUFx2`` on the others), so the clock tree and the first cells
+  inside see the slew that flat timing gives them. A top then adds its own
+  driver's delay into the model's pin capacitance, so that delay is measured
+  with the port's wire replaced by one lumped load, as the top sees it, and
+  taken off the arcs and the check values (21.65 ps on ``clk`` at SS).
+
+Without the driver on ``clk`` the tree inside was timed from an ideal edge,
+with a slew of 11 to 29 ps at the first two buffers against 57 to 65 ps in
+flat timing, and the model's clock arrived about 10 ps early at SS. A slew
+set with ``set_input_transition`` overshot the other way, because OpenSTA
+adds the wire's own slew to the port's (84 ps at ``clkbuf_0_clk``). With the
+driver in place and its delay taken off again, the clock arrivals inside
+equal flat timing.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -308,23 +322,25 @@ check                  what it reads and what it compares
 ``lef layers``         every signal pin shape on M1 to M7
 ``lef order``          the pins sorted west to east in exactly the interface's order
 ``lef VDD``, ``VSS``   each supply pin present, with its use, and every shape on M9
-``model`` *corner*     each model's nominal voltage and temperature equal those of the kit's
-                       Liberty at that corner
+``model`` *corner*     each late and early model's nominal voltage and temperature equal those
+                       of the kit's Liberty at that corner
 ``netlist``            the netlist read into OpenSTA with the kit's SS Liberty and the SRAMs'
                        Liberty: it links, has 132 ports, every cell has a Liberty cell and none
                        is a tap, fill or decap
 ``sdc`` *mode*         the written SDC has no variable or ``source``, reads against the netlist
                        and the SS SPEF without a warning, and gives every port the slack that
                        the source SDC gives it within the tolerance
-``models``             port setup and hold through a one-instance top, against flat timing
+``models``             port setup and hold through a one-instance top with the late and early
+                       models, against flat timing
 =====================  ==========================================================================
 
 Flat timing reads the hand-off netlist into OpenSTA with the corner's
 libraries, the corner's SPEF and ``constraints/limonite_map.func.sdc``, one
 corner a session, and takes the worst setup and hold slack of every port. The
 top is a netlist with one instance of ``limonite_map``, read into OpenROAD
-with the technology LEF, the block's LEF, the corner's model and the kit's
-buffers for the driving cells. It is timed with the hand-off
+with the technology LEF, the block's LEF, the corner's late model
+(``-max``), its early model (``-min``) and the kit's buffers for the driving
+cells. It is timed with the hand-off
 ``limonite_map.func.sdc``, in which the port budgets are moved from the
 reference register to the clock port by that register's late and early clock
 arrival in the flat session, and the path groups and SRAM derates, which name
@@ -332,61 +348,64 @@ cells inside the block, are left out. The differences, model less flat, are
 tabled by corner and port group. A positive figure means that the top sees
 more slack than flat timing.
 
-The tolerance is 5 ps, for the SDC comparison as well. The models hold
-scalar setup and hold values, so they cannot follow the slew from the
-equalizer's buffer, which moves an input's slack by a ps or two (the inputs
-agree within 2.1 ps at TT and FF). A larger error is worth a look, and 5 ps
-stays below the 8 ps hold uncertainty, which the top counts on for its own
-margin. The written SDC files differ from the source by less than 1 ps,
+The tolerance is 5 ps, for the SDC comparison as well. It stays below the
+8 ps hold uncertainty, which the top counts on for its own margin. The models
+hold scalar setup and hold values, taken at the slew of the constraints'
+drivers, so a top whose drivers give another slew will see an input's slack
+move by a ps or two. The written SDC files differ from the source by less than 1 ps,
 because their reference register is chosen with all three corners loaded.
 
 ``make check-views`` on the routed database of run 06 (commit 32a20dd,
-before its ECO round) gave these differences in ps:
+before its ECO round), with the views of the flow at this commit, gave these
+differences in ps, model less flat, before and after the changes above:
 
-======  ======================================  ==========  ==========
-corner  port group                              setup (ps)   hold (ps)
-======  ======================================  ==========  ==========
-SS      in_data                                     -11.16       +6.29
-SS      in_valid, in_type, in_frame_start            -7.86       +6.27
-SS      rst_n                                        -1.30       +3.87
-SS      out_valid, out_type, out_frame_start         +8.53      +13.87
-SS      out_llr                                      +8.71      +13.75
-TT      in_data                                      +0.20       +1.66
-TT      in_valid, in_type, in_frame_start            +0.21       +1.64
-TT      rst_n                                        +1.47       -0.13
-TT      out_valid, out_type, out_frame_start         +3.45      +12.84
-TT      out_llr                                      +3.66      +12.78
-FF      in_data                                      +1.57       -0.84
-FF      in_valid, in_type, in_frame_start            +1.56       -0.83
-FF      rst_n                                        +2.09       -1.34
-FF      out_valid, out_type, out_frame_start         +0.66      +12.00
-FF      out_llr                                      +0.84      +11.81
-======  ======================================  ==========  ==========
+======  ======================================  ===============  ===============
+corner  port group                              setup, before     hold, before
+                                                and after         and after
+======  ======================================  ===============  ===============
+SS      in_data                                 -11.16 / +0.01   +6.29 / -0.01
+SS      in_valid, in_type, in_frame_start        -7.86 / +0.00   +6.27 / +0.00
+SS      rst_n                                    -1.30 / +0.00   +3.87 / +0.00
+SS      out_valid, out_type, out_frame_start     +8.53 / -1.26  +13.87 / +1.11
+SS      out_llr                                  +8.71 / -1.26  +13.75 / +1.16
+TT      in_data                                  +0.20 / -0.01   +1.66 / -0.01
+TT      in_valid, in_type, in_frame_start        +0.21 / +0.00   +1.64 / -0.01
+TT      rst_n                                    +1.47 / +0.00   -0.13 / -0.01
+TT      out_valid, out_type, out_frame_start     +3.45 / -0.72  +12.84 / +0.61
+TT      out_llr                                  +3.66 / -0.75  +12.78 / +0.65
+FF      in_data                                  +1.57 / +0.01   -0.84 / -0.01
+FF      in_valid, in_type, in_frame_start        +1.56 / +0.00   -0.83 / -0.01
+FF      rst_n                                    +2.09 / +0.00   -1.34 / +0.00
+FF      out_valid, out_type, out_frame_start     +0.66 / -0.42  +12.00 / +0.38
+FF      out_llr                                  +0.84 / -0.44  +11.81 / +0.40
+======  ======================================  ===============  ===============
 
-The scan ports are untimed in the functional mode, flat and through the model.
-
-Every other check passed: the GDS and LEF agree at 180.846 x 91.530 um, the
+The scan ports are untimed in the functional mode, flat and through the
+model. Every check passed. The GDS and LEF agree at 180.846 x 91.530 um, the
 132 pins are in order on M5 at the south edge, VDD and VSS have 17 M9 shapes
-each, the netlist links with 56,774 cells, and the written SDC files give
-the source SDC's port slack within 0.79 ps (func, 114 ports timed) and
-0.19 ps (shift, 125 ports). The check fails on the models, at 12 of the 30
-timed figures. At TT and FF every input is within 2.1 ps and output setup
-within 3.7 ps. The misses are these:
+each, the netlist links with 56,774 cells, and the written SDC files give the
+source SDC's port slack within 0.79 ps (func, 114 ports timed) and 0.19 ps
+(shift, 125 ports). The inputs now agree within 0.01 ps. The outputs keep up
+to 1.3 ps at SS, in the direction of a slightly later clock-to-output, which
+is about what linear interpolation between the table's loads of 5.76 and
+11.52 fF gives at the 10 fF of the constraints.
 
-- Output hold, 11.8 to 13.9 ps optimistic at every corner, from the single
-  clock-to-output arc described above.
-- At SS, input setup is up to 11.2 ps pessimistic, input hold 6.3 ps and
-  output setup 8.7 ps optimistic. The three move together, as the clock
-  inside the model arriving earlier than in flat timing would move them. The
-  model is written with no slew at the clock port, where flat timing has the
-  51 ps that the BUFx4 driver gives at SS (about 27 ps at FF). A model
-  written with that slew on ``clk`` moved all three the other way, by 13 to
-  20 ps, so the slew alone does not account for them, and the models are
-  left without it.
+Before the changes, the output hold was 12 to 14 ps optimistic at every
+corner, because the single clock-to-output arc held the slowest path. At SS
+the inputs and outputs were off together by about 10 ps, because the model
+was written with an ideal edge on ``clk`` (see above). Three inputs
+(``in_data[13]``, ``in_data[30]`` and ``in_valid``) were up to 8 ps
+pessimistic at SS for another reason: their registers head scan chains 0 to
+2, and with ``scan_en`` free, as in the flow's constraints from which the
+models were written, OpenSTA took the flop's setup time of 16.4 ps in place
+of the 8.4 ps that it takes with ``scan_en`` held at 0.
 
-Before the setup and hold values carried the derates, the inputs were up to
-23 ps optimistic (``rst_n`` setup at SS, whose paths span the die), and 8
-to 20 ps at TT and FF.
+``make check-views-fails`` gives the check a copy of the views with
+``in_data[31]`` and ``in_data[30]`` swapped in the LEF and the FF models,
+late and early, in place of the SS ones, and a second copy without the TT
+early model. On the views above it rejected both: ``lef order``, ``model SS
+corner``, ``model SS early corner`` and ``models`` failed on the first, and
+the second stopped on the missing file.
 
 The project's own checks
 ------------------------
