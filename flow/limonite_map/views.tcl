@@ -170,7 +170,7 @@ foreach port [lmap one [all_inputs] { get_full_name $one }] {
   dict set loads $port [list $pin $load]
 }
 
-# Read a driver's delay to the first load of its port, or of every port
+# Read a port driver's delay to its first load
 proc driver_delay {loads port property} {
   lassign [dict get $loads $port] pin load
   return [expr {[get_property $load $property] - [get_property $pin $property]}]
