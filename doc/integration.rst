@@ -296,29 +296,31 @@ Views
 and the GDS into ``build/limonite_map``. Each target builds every stage
 before it that is out of date.
 
-==============================  ===============  ==================================================
-file                            target           contents
-==============================  ===============  ==================================================
-``views/limonite_map.lef``      ``make views``   abstract with the pins and the M9 supply straps,
-                                                 every layer obstructed over the outline
-``views/limonite_map.v``        ``make views``   netlist, without taps, fill and decap
-``views/limonite_map.sdc``      ``make views``   the flow's constraints with the tree built, as
-                                                 written by OpenSTA
-``views/limonite_map_ss.lib``   ``make views``   timing model at SS, likewise ``_tt`` and ``_ff``,
-                                                 each written with only its corner loaded
-``views/limonite_map_ss.spef``  ``make views``   parasitics of the routed wires, likewise ``_tt``
-                                                 and ``_ff`` (ASAP7 has one set of extraction
-                                                 rules, so the three are the same)
-``final.gds``                   ``make finish``  layout, with the SRAMs as empty cells
-``final.def``, ``final.odb``    ``make finish``  the same layout in DEF and as a database
-==============================  ===============  ==================================================
+==================================  ===============  ==================================================
+file                                target           contents
+==================================  ===============  ==================================================
+``views/limonite_map.gds``          ``make views``   layout, with the SRAMs as empty cells
+``views/limonite_map.lef``          ``make views``   abstract with the pins and the M9 supply straps,
+                                                     every layer obstructed over the outline
+``views/limonite_map.v``            ``make views``   netlist, without taps, fill and decap
+``views/limonite_map.func.sdc``     ``make views``   functional constraints with every value resolved
+``views/limonite_map.shift.sdc``    ``make views``   scan shift constraints, likewise
+``views/limonite_map_ss.lib``       ``make views``   late timing model at SS, likewise ``_tt`` and
+                                                     ``_ff``, each written with only its corner loaded
+``views/limonite_map_ss_early.lib`` ``make views``   early timing model at SS (fastest clock-to-output
+                                                     paths), likewise ``_tt`` and ``_ff``
+``views/limonite_map_ss.spef``      ``make views``   parasitics of the routed wires, likewise ``_tt``
+                                                     and ``_ff`` (ASAP7 has one set of extraction
+                                                     rules, so the three are the same)
+``final.def``, ``final.odb``        ``make finish``  the layout in DEF and as a database
+==================================  ===============  ==================================================
 
-The timing models are written from ``views/limonite_map.model.sdc``, a copy
-of the constraints without the ports' driving cells, so that the top sees
-the clock-to-output and the checks of the macro alone. The mode constraints
-that sign-off uses, ``constraints/limonite_map.func.sdc`` and
-``constraints/limonite_map.shift.sdc``, time the macro in its functional and
-shift modes when you time the top flat.
+Read a corner's late model with ``read_liberty -max`` and its early model with
+``read_liberty -min``. The models are written in the functional mode with the
+ports' drivers of the constraints, whose delay is then taken off again, so
+they hold no scan timing. Time scan shift flat with
+``views/limonite_map.shift.sdc``. ``make check-views`` reads every view back and
+compares the models with flat timing (``doc/backend.rst``).
 
 No views were written from the database of the flow at 32a20dd, because its
 run stopped in the ECO round. The views last written come from the first
