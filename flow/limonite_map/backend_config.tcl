@@ -29,13 +29,8 @@ set route_hold_tolerance_ps 0
 # detailed routing
 set droute_end_iteration 64
 
-# ECO round: the router's default costs and rip-up modes (DRC 0, INCR 3) for its single steps
+# ECO round
 set eco_hold_margin_ps 2
-set eco_repair_passes 12
-set route_shape_cost 8
-set route_marker_cost 32
-set ripup_markers 0
-set ripup_incremental 3
 
 # finish
 set fill_cells {

@@ -33,14 +33,20 @@ note $report "eco route: $open_nets nets to route, $fixed_nets kept as routed"
 
 # Route them in detail, one pass at a time. The router's own schedule makes three passes over every tile of
 # the die before it turns to the markers, about 15 minutes each here, although only the patched nets are open.
-# Make one such pass, which routes the open nets, and then repair only around the markers.
+# Make one such pass, which routes the open nets, and then repair only around the markers. The costs are the
+# router's defaults, and the rip-up modes are its DRC (0) and INCR (3).
 set violations_file $build_dir/reports/eco_drc.rpt
+set repair_passes 12
+set shape_cost 8
+set marker_cost 32
+set ripup_markers 0
+set ripup_incremental 3
 set start [clock seconds]
 detailed_route -output_drc $violations_file -verbose 1 -single_step_dr
-drt::step_dr 7 0 3 $route_shape_cost 0 $route_shape_cost 0.95 $ripup_incremental 1
+drt::step_dr 7 0 3 $shape_cost 0 $shape_cost 0.95 $ripup_incremental 1
 note $report "eco route: first pass left [detailed_route_num_drvs] violations"
-for {set pass 1} {$pass <= $eco_repair_passes && [detailed_route_num_drvs] > 0} {incr pass} {
-  drt::step_dr 7 [expr {-($pass % 7)}] 8 $route_shape_cost $route_marker_cost [expr {2 * $route_shape_cost}] 0.95 \
+for {set pass 1} {$pass <= $repair_passes && [detailed_route_num_drvs] > 0} {incr pass} {
+  drt::step_dr 7 [expr {-($pass % 7)}] 8 $shape_cost $marker_cost [expr {2 * $shape_cost}] 0.95 \
     $ripup_markers 0
   note $report "eco route: repair pass $pass left [detailed_route_num_drvs] violations"
 }
