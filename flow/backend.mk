@@ -4,7 +4,7 @@ BACKEND_COMMON := $(OPENROAD_COMMON) $(FLOW)/backend_config.tcl $(SDC)
 CTS_INPUTS := $(BACKEND_COMMON) $(BUILD)/place.odb $(FLOW)/cts.tcl
 GLOBAL_ROUTE_INPUTS := $(BACKEND_COMMON) $(BUILD)/cts.odb $(FLOW)/global_route.tcl
 DETAIL_ROUTE_INPUTS := $(BACKEND_COMMON) $(BUILD)/global_route.odb $(FLOW)/detail_route.tcl
-ECO_INPUTS := $(BACKEND_COMMON) $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl
+ECO_INPUTS := $(BACKEND_COMMON) $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(FLOW)/eco_patch.tcl
 FINISH_INPUTS := $(BACKEND_COMMON) $(BUILD)/eco.odb $(FLOW)/finish.tcl
 MODE_SDC := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
 VIEWS_INPUTS := $(BACKEND_COMMON) $(BUILD)/final.odb $(FLOW)/views.tcl $(MODE_SDC)
@@ -48,6 +48,7 @@ $(BUILD)/eco.digest: $(BUILD)/detail_route.odb FORCE
 $(BUILD)/eco.odb: $(BUILD)/eco.digest
 	$(call stage,eco,$(OPENROAD_ROUTE) $(FLOW)/eco.tcl)
 	$(call stage,eco_route,$(OPENROAD_ROUTE) $(FLOW)/eco_route.tcl)
+	$(call stage,eco_route_again,$(OPENROAD_ROUTE) $(FLOW)/eco_route.tcl)
 
 $(BUILD)/final.digest: $(BUILD)/eco.odb FORCE
 	$(call digest,$(FINISH_INPUTS),$(TOOLS) $(shell klayout -v))

@@ -3,10 +3,12 @@ source flow/limonite_map/config.tcl
 source flow/limonite_map/backend_config.tcl
 source flow/lib/libraries.tcl
 source flow/lib/stage.tcl
+source flow/limonite_map/eco_patch.tcl
 set ::clock_tree_built 1
 open_stage detail_route {SS FF}
 set report [open $build_dir/reports/eco.rpt w]
-file delete -force $build_dir/eco_fixed.def $build_dir/eco_patched.def $build_dir/eco.guide $build_dir/eco_nets.txt
+file delete -force $build_dir/eco_fixed.def $build_dir/eco_patched.def $build_dir/eco.guide $build_dir/eco_nets.txt \
+  $build_dir/eco_second_round
 set block [ord::get_db_block]
 
 # Time the routed wires, from the parasitics extracted after detailed routing
@@ -101,20 +103,6 @@ close $channel
 # Hand the patch to the routing session: the design as DEF, with every wire that stays marked FIXED so
 # that the router keeps it as it is, and the global routes of the nets to reroute
 write_guides $build_dir/eco.guide
-write_def $build_dir/eco_patched.def
-set input [open $build_dir/eco_patched.def]
-set output [open $build_dir/eco_fixed.def w]
-set section ""
-while {[gets $input line] >= 0} {
-  if {[regexp {^(NETS|SPECIALNETS|END NETS|END SPECIALNETS)\M} $line -> keyword]} {
-    set section $keyword
-  }
-  if {$section eq "NETS"} {
-    regsub {\+ ROUTED } $line {+ FIXED } line
-  }
-  puts $output $line
-}
-close $input
-close $output
+write_fixed_def $build_dir/eco_patched.def $build_dir/eco_fixed.def
 close $report
 puts "stage eco: patch written to $build_dir/eco_fixed.def"

@@ -3,6 +3,7 @@ source flow/limonite_map/config.tcl
 source flow/limonite_map/backend_config.tcl
 source flow/lib/libraries.tcl
 source flow/lib/stage.tcl
+source flow/limonite_map/eco_patch.tcl
 set ::clock_tree_built 1
 
 # Route only when the repair left a patch
@@ -19,17 +20,17 @@ read_guides $build_dir/eco.guide
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # Count the nets that the router may change: those without wires
-set open_nets 0
+set open_nets {}
 set fixed_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {[$net getWire] eq "NULL"} {
-    incr open_nets
+    dict set open_nets [$net getName] 1
   } else {
     incr fixed_nets
   }
 }
-note $report "eco route: $open_nets nets to route, $fixed_nets kept as routed"
+note $report "eco route: [dict size $open_nets] nets to route, $fixed_nets kept as routed"
 
 # Route them in detail, one pass at a time. The router's own schedule makes three passes over every tile of
 # the die before it turns to the markers, about 15 minutes each here, although only the patched nets are open.
@@ -52,6 +53,31 @@ for {set pass 1} {$pass <= $repair_passes && [detailed_route_num_drvs] > 0} {inc
 }
 drt::step_end
 note $report "eco route: detailed routing took [expr {[clock seconds] - $start}] s"
+
+# Take up the kept wires that the remaining markers name, since the router may not move a FIXED wire, and
+# route again in a second session. Give up after that round.
+set kept {}
+if {[detailed_route_num_drvs] > 0 && ![file exists $build_dir/eco_second_round]} {
+  set channel [open $violations_file]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && ![dict exists $open_nets $name] && [$net getWire] ne "NULL"} {
+      dict set kept $name $net
+    }
+  }
+  close $channel
+}
+if {[dict size $kept]} {
+  dict for {name net} $kept {
+    odb::dbWire_destroy [$net getWire]
+  }
+  write_fixed_def $build_dir/eco_patched.def $build_dir/eco_fixed.def
+  close [open $build_dir/eco_second_round w]
+  note $report "eco route: [detailed_route_num_drvs] violations left on kept wires, taking up [join [dict keys $kept] {, }]"
+  close $report
+  exit
+}
+file delete -force $build_dir/eco_fixed.def
 
 # Check that every net is wired
 set unrouted 0
