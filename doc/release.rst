@@ -10,62 +10,57 @@ power, clock, time and test it.
 Status
 ------
 
-Release 1.0 is not signed off. Its figures come from the flow at commit
-32a20dd, whose routed database was judged before its ECO round. On that
-database the sign-off command gave ``SIGNOFF FAIL`` with 28 checks passed
-and one failed:
-
-::
-
-    fail hold/func/FF: -0.006537 ns (at least 0), u_forward_metric.write_q[0]$_SDFF_PN0_/QN to u_forward_metric.u_forward_bank0/we_in; 3 of 11757 endpoints miss, by 0.00929 ns in all
-    fail hold/shift/FF: -0.006537 ns (at least 0), u_forward_metric.write_q[0]$_SDFF_PN0_/QN to u_forward_metric.u_forward_bank0/we_in; 3 of 11765 endpoints miss, by 0.00929 ns in all
-
-The project's own checks passed on the same database: the scan flush of all
-eight chains, the four-state reset check, the layout targets, the register
-file and the clock-tree slew. Their planted-fault runs were not repeated on
-it. The hold miss at FF stands in ``signoff/pending``, and ``make signoff``
-has not yet run to the end on one commit with every check passing. The
-earlier complete run, with the flow at 6208e8f, gave ``SIGNOFF PASS`` but
-failed the four-state reset check, which 32a20dd fixed.
+Release 1.0 is signed off. Its figures come from one run of ``make signoff``
+from a clean checkout of commit f9a8241. The sign-off command gave
+``SIGNOFF PASS`` with 27 checks passed and lock, frozen, antenna, rebuilt,
+levels, faults and record not applicable, and every one of the project's own
+checks passed, each of them also failing as it should on its planted fault.
+``signoff/pending`` is empty, and ``signoff run signoff/limonite_map.toml
+--release`` on the same database gave ``SIGNOFF PASS`` with 28 checks passed
+(record included). Both runs were made in a clean clone beside the
+repository, where the lock check had nothing to compare and was not
+applicable. ``signoff lock`` in the repository passed.
 
 ===================================  ==========================  ===========================
-figure                               limit                       flow at 32a20dd, before ECO
+figure                               limit                       commit f9a8241
 ===================================  ==========================  ===========================
-setup slack, functional, SS          0 or more at 1.176 ns       +39.7 ps
-hold slack, functional, SS / FF      0 or more                   +21.7 / -6.5 ps
+setup slack, functional, SS          0 or more at 1.176 ns       +45.7 ps
+hold slack, functional, SS / FF      0 or more                   +24.2 / +7.3 ps
+hold slack, shift, SS / FF           0 or more                   +21.0 / +7.3 ps
 static drop VDD / VSS                at most 3%                  1.19% / 1.30%
-placed cells, utilization            about 52,000, 52% at start  56,766, 57.0%
+placed cells, utilization            about 52,000, 52% at start  58,733, 57.9%
 SLVT share                           at most 32%                 0.1%
 router violations, DRC beyond        none                        0, 0, clean
 stock, LVS
-power on the workload                                            59.6 mW
+power on the workload                                            59.8 mW
 ===================================  ==========================  ===========================
 
-The README gives the whole table of targets, and the run record "Complete
-sign-off of the committed flow" gives how these figures were reached.
-Figures that touch an SRAM rest on the fakeram's typical-only model and are
-estimates.
+The README gives the whole table of targets, and the run record "Closure:
+hold at the SRAM inputs and a local ECO round" gives how these figures were
+reached. Figures that touch an SRAM rest on the fakeram's typical-only model
+and are estimates.
 
 Contents
 --------
 
-The hand-off views are built from a checkout by ``make finish`` and
-``make views``:
+The hand-off views are built from a checkout by ``make views`` into
+``build/limonite_map/views`` and read back by ``make check-views``:
 
-========================================  ===============  ======================================
-view                                      target           file under ``build/limonite_map``
-========================================  ===============  ======================================
-layout                                    ``make finish``  ``final.gds``, ``final.def``
-abstract                                  ``make views``   ``views/limonite_map.lef``
-netlist                                   ``make views``   ``views/limonite_map.v``
-constraints                               ``make views``   ``views/limonite_map.sdc``
-timing models at SS, TT and FF            ``make views``   ``views/limonite_map_ss.lib`` and so on
-parasitics                                ``make views``   ``views/limonite_map_ss.spef`` and so on
-========================================  ===============  ======================================
+========================================  ===================================================
+view                                      file under ``build/limonite_map/views``
+========================================  ===================================================
+layout                                    ``limonite_map.gds``
+abstract                                  ``limonite_map.lef``
+netlist                                   ``limonite_map.v``
+constraints, functional and shift         ``limonite_map.func.sdc``, ``limonite_map.shift.sdc``
+late timing models at SS, TT and FF       ``limonite_map_ss.lib`` and so on
+early timing models at SS, TT and FF      ``limonite_map_ss_early.lib`` and so on
+parasitics at SS, TT and FF               ``limonite_map_ss.spef`` and so on
+========================================  ===================================================
 
 The GDS holds the SRAMs as empty cells, since the platform has no layout for
-them. The views last written come from the database of the flow at 6208e8f,
-because the run at 32a20dd stopped in its ECO round.
+them. Through a one-instance top, the models gave every timed port within
+1.3 ps of flat timing at each corner in the closing run.
 
 The repository holds the RTL and its testbench, the constraints by mode, the
 flow scripts, the sign-off configuration, the project's own checks and these
@@ -103,56 +98,48 @@ command and then the project's own checks with their planted faults. It
 prints ``N passed, M failed`` at the end and fails if any step failed. A
 ``build`` link to a larger disk may be made before the first run.
 
-Detailed routing takes most of the time and memory: 88 minutes with 12
-threads and a peak of 23.8 GB at 32a20dd. Run nothing heavy beside it. The
-stage times on this machine, from ``reports/stage_times.txt``:
+Detailed routing takes most of the time and memory: 116 minutes with 12
+threads and a peak of 24.1 GB in the closing run, part of it with other runs
+beside it. Run nothing heavy beside it. The stage times of the closing run,
+from ``reports/stage_times.txt``:
 
-========================  =================  =================
-stage                     flow at 6208e8f    flow at 32a20dd
-========================  =================  =================
-synthesis                 63 s
+========================  ============
+stage                     commit f9a8241
+========================  ============
+synthesis                 67 s
 floorplan                 6 s
-power grid                26 s
-global placement          75 s               93 s
-placement                 38 s               46 s
-clock tree                87 s               114 s
-global routing            168 s              270 s
-detailed routing          5,159 s            5,270 s
-ECO round                 57 s               stopped
-finish                    169 s
-views                     130 s
-sign-off command          614 s              530 s
-========================  =================  =================
+power grid                27 s
+global placement          128 s
+placement                 45 s
+clock tree                109 s
+global routing            427 s
+detailed routing          6,974 s
+ECO round                 48 s (nothing to repair)
+finish                    166 s
+views                     224 s
+sign-off steps            1,551 s
+========================  ============
 
-The run at 32a20dd started from global placement. Its ECO round inserted five
-hold buffers and then had to route the whole die again, which would have
-taken about an hour, so it was stopped, and the routed database was finished
-and judged as it stood. The ECO round at 6208e8f found nothing to repair. The
-times of the project's own checks were not recorded. From synthesis to the
-views the flow took about 100 minutes, and about two hours with the sign-off
-command and the checks.
+The sign-off steps are the sign-off command and the project's own checks
+with their planted faults. From synthesis to the views the flow took about
+2 hours 15 minutes, and 2 hours 43 minutes with the sign-off steps.
 
 Known weaknesses
 ----------------
 
-- Hold at FF misses by 6.5 ps at three endpoints of the database before its
-  ECO round, the worst at a fakeram write enable. The misses came from about
-  16 ps of hold lost between global routing and extraction, more than the
-  10 ps margin kept at global routing. Either the ECO round runs to the end,
-  or global routing keeps a larger hold margin at the SRAM inputs.
-- The ECO round has not yet run a repair to the end. Each attempt made the
-  router work over the whole die, with about 1,000 M1 and M2 spacing
-  violations an iteration, and one stopped on DRT-1231.
-- Hold margins are thin where they pass: +0.9 ps at FF in the run at
-  6208e8f, and +0.9 ps on the sample inputs at FF at 32a20dd. A top that
-  times the macro flat may see a few ps less.
+- Hold at FF has 7.3 ps to spare. A top that times the macro flat may see a
+  few ps less.
 - ``rst_n`` fans out unregistered over the die and gives the worst setup
   path, from the pin to a register-file clock-gate enable.
-- Seven mutants survive, all on clock-gate enables or reset terms that no
-  output shows. The control-logic score sits exactly at its 70% bar.
-- The scan flush compares each pattern for 64 cycles beyond the chain's
-  length, and under Icarus its per-chain count of compared bits is that
-  window, not the chain's length.
+- The mutant scores that bind at a release are those of the main bench:
+  96.7% of all mutants and 70% of control-logic mutants, exactly at that bar.
+  The clock-gate bench that kills the other seven reaches inside the design,
+  so it counts only as an extra bench.
+- An ECO round costs about 20 minutes of detailed routing for any patch,
+  because the router's first pass covers the whole die, and its kept wires
+  stay FIXED in the database.
+- The timing models are written in the functional mode and hold no scan
+  timing. Scan shift must be timed flat.
 - The SRAMs are the platform's fakeram macros. Their timing is typical only,
   their power is assumed at 2 mW each and they have no layout, so the timing
   around them, the power and the static drop are estimates, and DRC and LVS

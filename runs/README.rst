@@ -101,3 +101,13 @@ table.
      - 0 / 0
      - 56,766, 57.0%
      - ``06_complete_signoff.rst``
+   * - closing ``make signoff`` from a clean checkout, hold margins 15 ps and 25 ps at the SRAM inputs
+     - f9a8241
+     - sign-off (PASS) and every own check, no ECO round needed
+     - +45.7
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 / 0
+     - 58,733, 57.9%
+     - ``07_closure.rst``

@@ -5,16 +5,16 @@ limonite_map,bench_symbols_per_kcycle,1000
 limonite_map,bench_throughput_end_ns,2880.02
 limonite_map,bench_throughput_start_ns,1704.02
 limonite_map,bench_window,16
-limonite_map,cell_area_um2,7334.24
+limonite_map,cell_area_um2,7488.42
 limonite_map,core_area_um2,15969.2
 limonite_map,die_area_um2,16552.8
 limonite_map,excepted_endpoints,8
 limonite_map,exceptions,4
-limonite_map,hold_slack_ns,0.000855
+limonite_map,hold_slack_ns,0.007288
 limonite_map,latency_beyond_windows,16
 limonite_map,period_ns,1.176
-limonite_map,power_mw,59.5609
-limonite_map,setup_slack_ns,0.042614
+limonite_map,power_mw,59.8069
+limonite_map,setup_slack_ns,0.045732
 limonite_map,synth_cells,51906
 limonite_map,timed_endpoints,23686
-limonite_map,wire_length_um,292635
+limonite_map,wire_length_um,295231

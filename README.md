@@ -5,83 +5,77 @@ trellis code of a 10GBASE-T-class PHY. It takes one 4D symbol per clock from
 the equalizer (four 8-bit PAM-16 samples) and gives the LDPC decoder 15
 saturated 5-bit LLRs per symbol, in arrival order, at a fixed latency. It is a
 flat ASAP7 hard macro, `limonite_map`, clocked at 850 MHz at the SS corner,
-with eight SRAMs and about 52,000 placed cells.
+with eight SRAMs and 58,733 placed cells.
+
+This is release 1.0. Its figures come from one run of `make signoff` from a
+clean checkout of commit f9a8241, which gave `SIGNOFF PASS` with every one of
+the project's own checks and their planted-fault runs passing
+(`runs/07_closure.rst`).
 
 ![routed limonite_map](runs/limonite_map.route.png)
 
 ## Targets and results
 
-Figures come from the sign-off command and the project's checks on the
-routed database of commit 32a20dd, before its ECO round
-(`runs/06_complete_signoff.rst`), unless the row says otherwise. Figures that
-touch an SRAM rest on the fakeram's typical-only Liberty and are estimates.
+Figures come from the sign-off command and the project's checks in that run,
+unless the row says otherwise. Figures that touch an SRAM rest on the
+fakeram's typical-only Liberty and are estimates.
 
-| target | limit | measured | where |
-|---|---|---|---|
-| clock, SS 0.63 V 100 C | 1.176 ns (850 MHz) | setup slack +39.7 ps at SS, +180.6 at TT, +244.8 at FF, TNS 0 | run 06 |
-| setup uncertainty, OCV | 35 ps, 5% derates | applied in every mode and corner | constraints |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 or more | +21.7 / +9.7 / **-6.5 ps** functional, +4.5 / +6.0 / **-6.5 ps** shift (3 fakeram inputs) | run 06 |
-| read-port path groups | met at SS | +289.1 / +218.1 / +255.7 ps (forward / acquisition / backward) | run 06 |
-| scan shift mode | 5.0 ns | setup +2,269 ps at SS | run 06 |
-| input and output budgets | 530 ps in, 590 ps out | met, port skew 28.9 ps against 58.8 ps | run 06 |
-| latency | at most 4 x WINDOW + 20 (84) | 80 cycles (WINDOW 16) | bench |
-| throughput | 1 symbol per cycle | 1,000 symbols per 1,000 cycles | bench |
-| placed cells | about 52,000 | 51,906 after synthesis, 56,766 after the clock tree and repair | run 06 |
-| outline | 2:1 at 52% | core 178.686 x 89.370 um, 52.0% at the floorplan, 57.0% routed | run 06 |
-| pins | all south, in order | 132 of 132 | floorplan check |
-| routing layers | signals M1 to M7, power M8 and M9 | met | run 06 |
-| SLVT share | at most 32% | 0.1% | run 06 |
-| static IR drop | at most 3% per rail | 1.19% VDD, 1.30% VSS | run 06 |
-| DRC, LVS | no marker beyond a stock block's | 0 beyond stock, LVS clean | run 06 |
-| router violations | 0 | 0 | run 06 |
-| clock | 60 ps clock-pin slew at TT | 47.3 ps, insertion 214 to 282 ps, skew 68.1 ps | run 06 |
-| coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% / 99.4%, 96.7% / 70% | run 06 |
-| power on the workload | none | 59.6 mW | run 06 |
+| target | limit | measured, commit f9a8241 |
+|---|---|---|
+| clock, SS 0.63 V 100 C | 1.176 ns (850 MHz) | setup slack +45.7 ps at SS, +182.4 at TT, +246.3 at FF, TNS 0 |
+| setup uncertainty, OCV | 35 ps, 5% derates | applied in every mode and corner |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 or more | functional +24.2 / +16.1 / +7.3 ps, shift +21.0 / +16.1 / +7.3 ps |
+| hold at the SRAM inputs | 0 or more | at least +11.7 ps at FF (flow extraction) |
+| read-port path groups | met at SS | +292.3 / +211.5 / +255.9 ps (forward / acquisition / backward, flow extraction) |
+| scan shift mode | 5.0 ns | setup +2,227 ps at SS |
+| input and output budgets | 530 ps in, 590 ps out | met, port skew 26.5 ps against 58.8 ps |
+| latency | at most 4 x WINDOW + 20 (84) | 80 cycles (WINDOW 16) |
+| throughput | 1 symbol per cycle | 1,000 symbols per 1,000 cycles |
+| placed cells | about 52,000 | 51,906 after synthesis, 58,733 after the clock tree and repair |
+| outline | 2:1 at 52%, die 16,550 to 16,556 um2 | die 180.846 x 91.530 um (16,552.8 um2), 52.0% at the floorplan, 57.9% routed |
+| pins | all south, in order | 132 of 132 |
+| routing layers | signals M1 to M7, power M8 and M9 | met |
+| SLVT share | at most 32% | 0.1% (52 cells) |
+| static IR drop | at most 3% per rail | 1.19% VDD, 1.30% VSS |
+| DRC, LVS | no marker beyond a stock block's | 0 beyond stock, LVS clean (metal traced to the cells' pins) |
+| router violations | 0 | 0 |
+| clock | 60 ps clock-pin slew at TT | 47.3 ps, insertion 214 to 279 ps, skew 64.6 ps |
+| coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% / 99.4%, 100% / 100% with the clock-gate bench (96.7% / 70% by the main bench alone) |
+| power on the workload | none | 59.8 mW |
 
 ## Status
 
-The design is not signed off. The first complete run of `make signoff`, at
-commit 6208e8f, gave `SIGNOFF PASS`, but the project's four-state reset check
-failed on it, because a scan chain ended on a data flop. Commit 32a20dd ends
-every chain on a flop with a reset. Its routed database then missed hold at
-FF by 6.5 ps at three fakeram inputs, the ECO round that repairs them was
-stopped for time during its detailed route, and the rest passed: every other
-check of the sign-off command, and all of the project's own checks. The miss
-stands in `signoff/pending`. RTL is frozen at commit bb55d70 with the outline
-above (die 180.846 x 91.530 um, 16,553 um2). Later RTL changes need a reason
-from a report, a review or a failing test.
+Release 1.0 is signed off. The closing run rebuilt every stage from RTL to
+GDS in 2 hours 43 minutes (detailed routing 116 minutes with 12 threads and
+other runs beside it for part of that time, 24 GB at its peak), needed no ECO round (hold at FF was +7.3 ps after
+extraction), and the sign-off command gave `SIGNOFF PASS` with 27 checks
+passed. The project's own checks passed: the floorplan and scan targets, the
+scan flush of all eight chains, the four-state reset check, the layout
+targets, the register file, the clock-tree slew, and the read-back of every
+hand-off view. Each of their planted-fault runs failed as it should.
+`signoff/pending` is empty. RTL is frozen at commit bb55d70.
 
 Closed: the specification and reference model, the full RTL at WINDOW 16,
-the testbench (six runs, all passing, bit for bit with the model), coverage
-and mutants, constraints for both modes, the flow from synthesis to GDS and
-the hand-off views, the power grid (static drop 1.2% against 3%), routing
-with no violation, the project's own checks, and CI (`make ci`).
-
-Open:
-
-- hold at FF, -6.5 ps on three fakeram input paths of the final database
-  before its ECO round (`signoff/pending`). Either the ECO round runs to the
-  end (its detailed route covers the whole die, about an hour), or global
-  routing keeps a larger hold margin at the SRAM inputs.
-- `make signoff` has not yet run to the end on one commit with every check
-  passing.
-- `make check-views` fails on the Liberty models. Through a one-instance top
-  they read output hold 12 to 14 ps better than flat timing at every corner,
-  because each clock-to-output arc holds the slowest path, and at SS they
-  differ from flat timing by up to 11 ps at the inputs and at output setup.
-  Every other view reads back clean (`doc/backend.rst`).
+the testbench with six runs and a clock-gate bench, coverage and mutants,
+constraints for both modes, the flow from synthesis to GDS, the ECO stage,
+the hand-off views and their read-back, the power grid, routing with no
+violation, the project's own checks, CI (`make ci`), and the integration
+notes (`doc/integration.rst`).
 
 Known weaknesses:
 
-- Hold margins are thin where they pass: +0.9 ps at FF in the first complete
-  run. A top level that times the block flat may see a few ps less.
-- Seven mutants survive, all on clock-gate enables or reset terms that no
-  output shows. The control-logic score sits exactly at its 70% bar.
-- `rst_n` fans out unregistered over the die and gives the worst setup path
-  (`rst_n` to a register-file clock-gate enable).
-- The ECO stage has not yet run a repair round to the end. Its attempts made
-  the router work over the whole die, with about 1,000 spacing violations an
-  iteration, and one stopped on DRT-1231 (`doc/backend.rst`).
+- Hold at FF has 7.3 ps to spare. A top level that times the block flat may
+  see a few ps less.
+- The mutant scores that bind at a release are the main bench's, 96.7% of
+  all mutants and 70% of control-logic mutants, exactly at that bar. The
+  clock-gate bench that kills the last seven reaches inside the design, so it
+  runs only as an extra bench.
+- An ECO round costs about 20 minutes of detailed routing for any patch,
+  since the router's first pass covers the whole die. The kept wires of a
+  database that went through a round stay FIXED.
+- `rst_n` fans out unregistered over the die and gives the worst setup path.
+- The timing models hold no scan timing, since they are written in the
+  functional mode. Time scan shift flat.
 
 The block is flat, so the project has no flat-timing script across levels.
 
@@ -95,15 +89,17 @@ It runs the sign-off command's lock, design and bench checks with mutants,
 the flow through global placement, the sign-off command's early checks on the
 placed database and the floorplan check. `make signoff` rebuilds every stage
 from RTL to GDS and runs the whole sign-off and the project's own checks. It
-took about two hours on this machine, 86 minutes of it in detailed routing,
-which needs 24 GB of memory with 12 threads, so run nothing heavy beside it.
+took 2 hours 43 minutes on this machine, 116 minutes of it in detailed
+routing, which needs 24 GB of memory with 12 threads, so run nothing heavy
+beside it.
 `build/` may be a link to a larger disk.
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place` | the front of the flow, a database per stage under `build/limonite_map` |
 | `make cts`, `global_route`, `detail_route`, `eco`, `finish` | clock tree, routing, the ECO round, fill, final database and GDS |
-| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make views` | the hand-off views: GDS, LEF, late and early Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode |
+| `make unit-picture` | draws the placement with each unit in its own colour, `doc/limonite_map.units.png` |
 | `make check-views` | reads every hand-off view back against the layout and flat timing |
 | `make signoff` | every stage, the sign-off command and the project's own checks |
 | `tb/run_bench.sh` | the six testbench runs on the RTL |
@@ -124,4 +120,6 @@ numpy, and the ORFS ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 - `doc/backend.rst`: clock tree, routing, finishing and the project's own checks.
 - `doc/verification.rst`: the testbench runs and what they check.
 - `doc/design_review.rst`: faults found in the plan, their fixes and the tests that cover them.
+- `doc/integration.rst`: what the PHY top needs to place, power, clock, time and test the macro.
+- `doc/release.rst`: release 1.0, its contents, how to rebuild it and its known weaknesses.
 - `runs/`: the runs table and a record of each run that decided something.
