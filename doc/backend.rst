@@ -359,26 +359,26 @@ because their reference register is chosen with all three corners loaded.
 before its ECO round), with the views of the flow at this commit, gave these
 differences in ps, model less flat, before and after the changes above:
 
-======  ======================================  ===============  ===============
+======  ======================================  ================  ================
 corner  port group                              setup, before     hold, before
                                                 and after         and after
-======  ======================================  ===============  ===============
-SS      in_data                                 -11.16 / +0.01   +6.29 / -0.01
-SS      in_valid, in_type, in_frame_start        -7.86 / +0.00   +6.27 / +0.00
-SS      rst_n                                    -1.30 / +0.00   +3.87 / +0.00
-SS      out_valid, out_type, out_frame_start     +8.53 / -1.26  +13.87 / +1.11
-SS      out_llr                                  +8.71 / -1.26  +13.75 / +1.16
-TT      in_data                                  +0.20 / -0.01   +1.66 / -0.01
-TT      in_valid, in_type, in_frame_start        +0.21 / +0.00   +1.64 / -0.01
-TT      rst_n                                    +1.47 / +0.00   -0.13 / -0.01
-TT      out_valid, out_type, out_frame_start     +3.45 / -0.72  +12.84 / +0.61
-TT      out_llr                                  +3.66 / -0.75  +12.78 / +0.65
-FF      in_data                                  +1.57 / +0.01   -0.84 / -0.01
-FF      in_valid, in_type, in_frame_start        +1.56 / +0.00   -0.83 / -0.01
-FF      rst_n                                    +2.09 / +0.00   -1.34 / +0.00
-FF      out_valid, out_type, out_frame_start     +0.66 / -0.42  +12.00 / +0.38
-FF      out_llr                                  +0.84 / -0.44  +11.81 / +0.40
-======  ======================================  ===============  ===============
+======  ======================================  ================  ================
+SS      in_data                                 -11.16 / +0.01    +6.29 / -0.01
+SS      in_valid, in_type, in_frame_start       -7.86 / +0.00     +6.27 / +0.00
+SS      rst_n                                   -1.30 / +0.00     +3.87 / +0.00
+SS      out_valid, out_type, out_frame_start    +8.53 / -1.26     +13.87 / +1.11
+SS      out_llr                                 +8.71 / -1.26     +13.75 / +1.16
+TT      in_data                                 +0.20 / -0.01     +1.66 / -0.01
+TT      in_valid, in_type, in_frame_start       +0.21 / +0.00     +1.64 / -0.01
+TT      rst_n                                   +1.47 / +0.00     -0.13 / -0.01
+TT      out_valid, out_type, out_frame_start    +3.45 / -0.72     +12.84 / +0.61
+TT      out_llr                                 +3.66 / -0.75     +12.78 / +0.65
+FF      in_data                                 +1.57 / +0.01     -0.84 / -0.01
+FF      in_valid, in_type, in_frame_start       +1.56 / +0.00     -0.83 / -0.01
+FF      rst_n                                   +2.09 / +0.00     -1.34 / +0.00
+FF      out_valid, out_type, out_frame_start    +0.66 / -0.42     +12.00 / +0.38
+FF      out_llr                                 +0.84 / -0.44     +11.81 / +0.40
+======  ======================================  ================  ================
 
 The scan ports are untimed in the functional mode, flat and through the
 model. Every check passed. The GDS and LEF agree at 180.846 x 91.530 um, the

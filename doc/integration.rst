@@ -13,13 +13,12 @@ every port is specified in the Limonite-MAP interface document.
 Figures in this guide
 ---------------------
 
-The macro is not signed off yet. The figures come from the routed database
-of the flow at commit 32a20dd, before its ECO round, which the run record
-"Complete sign-off of the committed flow" describes in its section "Final
-run". On that database the sign-off command passed every check except hold
-at FF, which misses by 6.5 ps at three internal endpoints (the worst at the
-write enable of ``u_forward_metric.u_forward_bank0``). No port path is among
-them.
+The macro is signed off as release 1.0. The figures come from the routed
+database of the closing run of ``make signoff`` at commit f9a8241, which the
+run record "Closure: hold at the SRAM inputs and a local ECO round"
+describes. On that database the sign-off command gave ``SIGNOFF PASS`` and
+the project's own checks passed. A few figures were measured on the earlier
+database of commit 32a20dd and not again, and their source says so.
 
 Each figure below names its source:
 
@@ -35,8 +34,7 @@ constraints        the project's constraints, as sign-off reads them
 =================  ===============================================================
 
 Every figure that touches an SRAM rests on the fakeram's typical-only model
-and is an estimate. The rebuilt database of ``make signoff`` adds the ECO
-round's hold buffers, so its figures will differ by a few ps.
+and is an estimate.
 
 Outline and pins
 ----------------
@@ -102,7 +100,7 @@ figure                         VDD       VSS       source
 static drop inside the macro   1.19%     1.30%     sign-off
 limit over the hierarchy       3%        3%        specification
 left for the top               1.81%     1.70%     from the two
-power on the workload          59.6 mW             sign-off
+power on the workload          59.8 mW             sign-off
 =============================  ========  ========  =============
 
 The sign-off drop uses the activity of the testbench's sustained workload and
@@ -125,18 +123,18 @@ should be clocked at about that time.
 ==============================================  ======  ======  ======  ========
 figure                                          SS      TT      FF      source
 ==============================================  ======  ======  ======  ========
-insertion, late, least over registers (ps)      213.5   160.8   132.3   measured
-insertion, late, mean over registers (ps)       252.0   191.2   158.5   measured
-insertion, late, largest over registers (ps)    281.6   219.8   187.1   measured
-mean arrival that the port budgets count        231.3   175.9   146.0   measured
+insertion, late, least over registers (ps)      214.2   161.6   133.2   measured
+insertion, late, mean over registers (ps)       251.8   191.0   158.3   measured
+insertion, late, largest over registers (ps)    278.8   217.4   184.9   measured
+mean arrival that the port budgets count        231.2   175.8   145.9   measured
 from (ps)
-SRAM clock pins, late (ps)                      258.9   197.5   163.8   measured
+SRAM clock pins, late (ps)                      259.1   197.7   164.0   measured
                                                 to      to      to
-                                                277.4   214.8   181.2
-skew over all registers (ps)                    68.1    59.0    54.8    measured
-clock-pin slew, worst (ps)                      53.7    47.3    44.8    measured
-load on the ``clk`` pin, at most (fF)           14.6    15.0    15.5    measured
-slew at the ``clk`` pin (ps)                    55.4    37.8    28.1    measured
+                                                274.9   212.7   179.3
+skew over all registers (ps)                    64.6    55.8    51.7    measured
+clock-pin slew, worst (ps)                      53.1    47.3    44.9    measured
+load on the ``clk`` pin, at most (fF)           14.6    15.0    15.5    32a20dd
+slew at the ``clk`` pin (ps)                    55.4    37.8    28.1    32a20dd
 ==============================================  ======  ======  ======  ========
 
 Late arrivals carry the 5% late derate of the constraints. The mean arrival
@@ -177,21 +175,22 @@ on the extracted layout:
 ===============  ==========  ===============  ===============
 ports            mode        setup at SS      hold at FF
 ===============  ==========  ===============  ===============
-``in_*``         func        +441.5 ps        +0.9 ps
-``out_*``        func        +285.8 ps        +66.2 ps
-``rst_n``        func        +43.1 ps         -2.4 ps
-``scan_in*``     shift       +2,258.3 ps      +23.6 ps
-``scan_out*``    shift       +2,239.1 ps      +42.2 ps
+``in_*``         func        +419.1 ps        +21.9 ps
+``out_*``        func        +372.2 ps        +57.7 ps
+``rst_n``        func        +45.8 ps         +15.9 ps
+``scan_in*``     shift       +2,258.3 ps      +23.6 ps (32a20dd)
+``scan_out*``    shift       +2,239.1 ps      +42.2 ps (32a20dd)
 ===============  ==========  ===============  ===============
 
-The registers on functional port paths are clocked within 28.9 ps of the mean
+The registers on functional port paths are clocked within 26.5 ps of the mean
 arrival at SS, against the 58.8 ps (5% of the period) that sign-off allows.
 
-Note that the input hold margins are thin. At FF the sample bus keeps 0.9 ps,
-so the top must not launch ``in_*`` or ``rst_n`` earlier than the macro's mean
-clock arrival. The reset figure of -2.4 ps is on the flow's own extraction.
-Sign-off, which extracts the layout again, lists no hold miss at a port, but
-the margin is a few ps either way.
+The functional port figures are the flat timing of the final netlist that
+``make check-views`` reported in the closing run, one corner a session with
+that corner's SPEF. The shift figures were measured on the database of
+32a20dd. Note that the input hold margins at FF are the smallest port
+figures, so the top must not launch ``in_*`` or ``rst_n`` earlier than the
+macro's mean clock arrival.
 
 Reset
 -----
@@ -237,8 +236,8 @@ chain  flops   inverts   first flop                                      last fl
 7      700     no        ``out_valid_q``                                 ``out_llr_q[10]``
 =====  ======  ========  ==============================================  =======================================
 
-The chains hold all 5,597 flops of the macro. The lengths are those of the
-stitching report of the flow at 32a20dd. The stitch follows the placement,
+The chains hold all 5,597 flops of the macro. The lengths and end flops are those of the
+stitching report of the closing run. The stitch follows the placement,
 so a new placement can move a flop to another chain and change each length
 by one. Take the lengths from ``reports/scan_chains.rpt`` of the build that
 made your views.
@@ -296,24 +295,24 @@ Views
 and the GDS into ``build/limonite_map``. Each target builds every stage
 before it that is out of date.
 
-==================================  ===============  ==================================================
-file                                target           contents
-==================================  ===============  ==================================================
-``views/limonite_map.gds``          ``make views``   layout, with the SRAMs as empty cells
-``views/limonite_map.lef``          ``make views``   abstract with the pins and the M9 supply straps,
-                                                     every layer obstructed over the outline
-``views/limonite_map.v``            ``make views``   netlist, without taps, fill and decap
-``views/limonite_map.func.sdc``     ``make views``   functional constraints with every value resolved
-``views/limonite_map.shift.sdc``    ``make views``   scan shift constraints, likewise
-``views/limonite_map_ss.lib``       ``make views``   late timing model at SS, likewise ``_tt`` and
-                                                     ``_ff``, each written with only its corner loaded
-``views/limonite_map_ss_early.lib`` ``make views``   early timing model at SS (fastest clock-to-output
-                                                     paths), likewise ``_tt`` and ``_ff``
-``views/limonite_map_ss.spef``      ``make views``   parasitics of the routed wires, likewise ``_tt``
-                                                     and ``_ff`` (ASAP7 has one set of extraction
-                                                     rules, so the three are the same)
-``final.def``, ``final.odb``        ``make finish``  the layout in DEF and as a database
-==================================  ===============  ==================================================
+====================================  ===============  ==================================================
+file                                  target           contents
+====================================  ===============  ==================================================
+``views/limonite_map.gds``            ``make views``   layout, with the SRAMs as empty cells
+``views/limonite_map.lef``            ``make views``   abstract with the pins and the M9 supply straps,
+                                                       every layer obstructed over the outline
+``views/limonite_map.v``              ``make views``   netlist, without taps, fill and decap
+``views/limonite_map.func.sdc``       ``make views``   functional constraints with every value resolved
+``views/limonite_map.shift.sdc``      ``make views``   scan shift constraints, likewise
+``views/limonite_map_ss.lib``         ``make views``   late timing model at SS, likewise ``_tt`` and
+                                                       ``_ff``, each written with only its corner loaded
+``views/limonite_map_ss_early.lib``   ``make views``   early timing model at SS (fastest clock-to-output
+                                                       paths), likewise ``_tt`` and ``_ff``
+``views/limonite_map_ss.spef``        ``make views``   parasitics of the routed wires, likewise ``_tt``
+                                                       and ``_ff`` (ASAP7 has one set of extraction
+                                                       rules, so the three are the same)
+``final.def``, ``final.odb``          ``make finish``  the layout in DEF and as a database
+====================================  ===============  ==================================================
 
 Read a corner's late model with ``read_liberty -max`` and its early model with
 ``read_liberty -min``. The models are written in the functional mode with the
@@ -322,23 +321,19 @@ they hold no scan timing. Time scan shift flat with
 ``views/limonite_map.shift.sdc``. ``make check-views`` reads every view back and
 compares the models with flat timing (``doc/backend.rst``).
 
-No views were written from the database of the flow at 32a20dd, because its
-run stopped in the ECO round. The views last written come from the first
-complete run (flow at 6208e8f), whose outline, pins and supply straps are the
-same.
-
 How the figures were measured
 -----------------------------
 
-The figures marked "measured" were taken on the final database of the flow
-at 32a20dd, finished without its ECO round, with the parasitics that the
-finish stage extracted from it. Each corner ran in an OpenROAD session of its
+The figures marked "measured" were taken on the final database of the
+closing run at f9a8241, with the parasitics that the finish stage extracted
+from it, and those marked "32a20dd" in the same way on the final database of
+that commit, finished without its ECO round. Each corner ran in an OpenROAD session of its
 own with the kit's Liberty of that corner (both flavours) and the fakeram
 views, the functional or shift constraints of ``constraints/`` and the clock
 tree marked as built. The insertion delay is the late arrival of a rising
 clock edge at each register clock pin, reported by OpenSTA. At SS it equals
-the finish report of that run (213.5, 252.0 and 281.6 ps), which checks the
-method. Pin loads and slews come from ``report_net`` and the pin properties,
+the finish report of the closing run (214.2, 251.8 and 278.8 ps), which
+checks the method. Pin loads and slews come from ``report_net`` and the pin properties,
 port slacks from the worst path from or to each port group, and the reset's
 fan-out from its timing fan-out. The time that ``scan_en`` needs was taken
 with the flow's own constraints at SS, the only ones that time it.
