@@ -17,6 +17,10 @@ set report [open $build_dir/reports/eco.rpt a]
 read_lefs
 read_def $build_dir/eco_fixed.def
 read_guides $build_dir/eco.guide
+
+# Restore the supply connection rules of the power grid stage, which DEF does not carry
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # Count the nets that the router may change: those without wires
