@@ -168,9 +168,14 @@ unchanged as ``eco.odb``. Otherwise it runs one round in two sessions:
    route those nets globally (``global_route -end_incremental``).
 #. Write the design as ``eco_fixed.def``, with every wire that stays marked
    FIXED, and the global routes as ``eco.guide``.
-#. In a second session (``eco_route.tcl``), read them back and route in detail
-   step by step: one pass over the die that routes the open nets, then up to
-   12 repair passes around the router's markers.
+#. In a second session (``eco_route.tcl``), read them back, restore the
+   supply connection rules that DEF does not carry, and route in detail step
+   by step: one pass over the die that routes the open nets, then up to 12
+   repair passes around the router's markers.
+#. If a marker is left on a kept wire, which the router may not move, take up
+   that net as well, write the DEF again and route once more in a third
+   session. Make runs the routing session twice, and the second run does
+   nothing when the first routed clean.
 #. Save ``eco.odb``, extract it and report the figures after the round.
 
 ``eco.rpt`` gives the figures before and after the round, the count of cells
@@ -200,7 +205,13 @@ do so, and each is now removed:
 
 The one pass over the die and the router's pin access cost about 20 minutes
 at any size of patch. Smaller patches cannot route faster with this router,
-since it has no command to route within a region.
+since it has no command to route within a region. On the routed database of
+commit 32a20dd, with its three hold misses at FF, the round added five hold
+buffers, moved no other cell, rerouted the 10 nets of the buffers, then took
+up the scan-enable net that one of them shorted against and routed it in a
+second session. It ended with no router violation and +2.4 ps of hold at FF,
+and every other net's wiring was unchanged, in about 41 minutes
+(``runs/07_closure.rst``).
 
 Finishing
 ---------

@@ -100,11 +100,44 @@ markers only. Where a marker remains on a kept wire, the session takes up
 that net too and routes once more in a third session.
 
 The proof ran the stage (``eco.tcl`` and ``eco_route.tcl`` of commit
-ECO_COMMIT, 12 threads) on the routed database of 32a20dd, whose FF hold
+5381c13, 12 threads) on the routed database of 32a20dd, whose FF hold
 missed by 6.5 ps at three endpoints, with the closing run's sign-off beside
 it for part of the time:
 
-ECO_TABLE
+==========================================  ========================================
+figure                                      proof on the routed database of 32a20dd
+==========================================  ========================================
+hold at FF before, functional / shift       -6.5 ps (TNS -9.3 ps, 3 endpoints) / -6.5 ps
+cells added or resized                      5 hold buffers
+unchanged cells moved                       0
+nets rerouted, first session                10 (the 5 nets that the buffers split and
+                                            the 5 new ones)
+router passes, first session                1 over the die, 12 around the marker,
+                                            1,132 s, 1 Short left on M2 against the
+                                            kept scan-enable net ``net3331``
+nets rerouted, second session               1 (``net3331``, taken up)
+router passes, second session               1 over the die, 2 around markers (32, 6, 0
+                                            violations), 1,153 s
+stage time                                  83 s + 1,147 s + 1,233 s, about 41 minutes
+router violations after                     0
+hold at FF after, functional / shift        +2.4 ps / +2.4 ps
+setup at SS after                           +43.1 ps, unchanged
+wiring of the other 57,182 nets             unchanged (DEF compared net by net with
+                                            the database finished without the round)
+sign-off verdict after                      PROOF_VERDICT
+==========================================  ========================================
+
+The finish stage first refused the repaired database, with 124,238 supply
+pins of fill on no supply net: the routing session reads its design from
+DEF, which does not carry the power grid stage's supply connection rules.
+Commit 5ec0c38 adds them to that session. The proof's saved database got the
+same two rules and a ``global_connect`` in a short session of its own rather
+than a second 41-minute run, and was then finished and judged. Its shift hold
+and every figure above come from the stage's own report.
+
+The first pass over the die costs about 19 minutes at 12 threads with other
+runs beside it, so a round with a second session takes about 40 minutes,
+against 116 minutes for detailed routing of the whole design.
 
 The closing run
 ---------------
