@@ -136,8 +136,9 @@ Known weaknesses
   The clock-gate bench that kills the other seven reaches inside the design,
   so it counts only as an extra bench.
 - An ECO round costs about 20 minutes of detailed routing for any patch,
-  because the router's first pass covers the whole die, and its kept wires
-  stay FIXED in the database.
+  because the router's first pass covers the whole die, and twice that when
+  a kept net must be taken up and routed again. Its kept wires stay FIXED in
+  the database.
 - The timing models are written in the functional mode and hold no scan
   timing. Scan shift must be timed flat.
 - The SRAMs are the platform's fakeram macros. Their timing is typical only,

@@ -124,7 +124,8 @@ hold at FF after, functional / shift        +2.4 ps / +2.4 ps
 setup at SS after                           +43.1 ps, unchanged
 wiring of the other 57,182 nets             unchanged (DEF compared net by net with
                                             the database finished without the round)
-sign-off verdict after                      PROOF_VERDICT
+sign-off verdict after                      SIGNOFF PASS, 29 checks (hold at FF +2.4 ps,
+                                            setup at SS +39.7 ps, DRC 0, LVS clean)
 ==========================================  ========================================
 
 The finish stage first refused the repaired database, with 124,238 supply

@@ -111,3 +111,13 @@ table.
      - 0 / 0
      - 58,733, 57.9%
      - ``07_closure.rst``
+   * - ECO proof on the routed database of 32a20dd, its three hold misses repaired
+     - 5381c13, supply rules of 5ec0c38
+     - ECO round, finish, sign-off (PASS)
+     - +39.7
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0 / 0
+     - 56,771, 57.0%
+     - ``07_closure.rst``

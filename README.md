@@ -71,8 +71,9 @@ Known weaknesses:
   clock-gate bench that kills the last seven reaches inside the design, so it
   runs only as an extra bench.
 - An ECO round costs about 20 minutes of detailed routing for any patch,
-  since the router's first pass covers the whole die. The kept wires of a
-  database that went through a round stay FIXED.
+  since the router's first pass covers the whole die, and twice that when a
+  kept net must be taken up and routed again. The kept wires of a database
+  that went through a round stay FIXED.
 - `rst_n` fans out unregistered over the die and gives the worst setup path.
 - The timing models hold no scan timing, since they are written in the
   functional mode. Time scan shift flat.
