@@ -200,6 +200,14 @@ skew (flow), clock-pin slew TT  68.1 ps, 47.3 ps                 64.6 ps, 47.3 p
 verdict                         FAIL (slack)                     PASS
 ==============================  ===============================  ==================
 
+Commits 5381c13 and 5ec0c38 then changed the ECO stage again (the second
+routing session and the supply rules). ``make signoff`` at 5ec0c38, in the
+same build folder, reran the ECO stage (nothing to repair, so the database
+and every later stage kept their digests) and every sign-off step::
+
+    SIGNOFF PASS limonite_map: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    7 passed, 0 failed
+
 Not checked in this run: the lock, since the clone has no lock beside it
 (``signoff lock`` in the repository passed), and the DRC deck on the 152 of
 190 windows that the sign-off command did not draw.

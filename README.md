@@ -7,10 +7,14 @@ saturated 5-bit LLRs per symbol, in arrival order, at a fixed latency. It is a
 flat ASAP7 hard macro, `limonite_map`, clocked at 850 MHz at the SS corner,
 with eight SRAMs and 58,733 placed cells.
 
-This is release 1.0. Its figures come from one run of `make signoff` from a
-clean checkout of commit f9a8241, which gave `SIGNOFF PASS` with every one of
-the project's own checks and their planted-fault runs passing
-(`runs/07_closure.rst`).
+This is release 1.0, signed off. Its figures come from one run of
+`make signoff` from a clean checkout, which built every stage at commit
+2e84a63 through detailed routing and finished at f9a8241 with `SIGNOFF PASS`
+and every one of the project's own checks and their planted-fault runs
+passing (`runs/07_closure.rst`). The commits between changed no input of the
+stages before the ECO round. `make signoff` at commit 5ec0c38, the last that
+changed the flow, then reran the ECO stage and every sign-off step on the
+same build and passed again.
 
 ![routed limonite_map](runs/limonite_map.route.png)
 
@@ -46,14 +50,22 @@ fakeram's typical-only Liberty and are estimates.
 ## Status
 
 Release 1.0 is signed off. The closing run rebuilt every stage from RTL to
-GDS in 2 hours 43 minutes (detailed routing 116 minutes with 12 threads and
-other runs beside it for part of that time, 24 GB at its peak), needed no ECO round (hold at FF was +7.3 ps after
-extraction), and the sign-off command gave `SIGNOFF PASS` with 27 checks
-passed. The project's own checks passed: the floorplan and scan targets, the
-scan flush of all eight chains, the four-state reset check, the layout
-targets, the register file, the clock-tree slew, and the read-back of every
-hand-off view. Each of their planted-fault runs failed as it should.
-`signoff/pending` is empty. RTL is frozen at commit bb55d70.
+GDS and ran every check in 2 hours 43 minutes. Detailed routing took 116
+minutes with 12 threads and other runs beside it for part of that time
+(24 GB at its peak). The ECO stage found nothing to repair, since hold at FF
+was +7.3 ps after extraction, and the sign-off command gave `SIGNOFF PASS`
+with 27 checks passed. The project's own checks passed: the floorplan and
+scan targets, the scan flush of all eight chains, the four-state reset
+check, the layout targets, the register file, the clock-tree slew, and the
+read-back of every hand-off view. Each of their planted-fault runs failed as
+it should. `signoff run --release` on the same database gave `SIGNOFF PASS`
+with 28 checks passed. `signoff/pending` is empty. RTL is frozen at commit
+bb55d70.
+
+The ECO stage was proven on the routed database of commit 32a20dd, which
+missed hold at FF by 6.5 ps: it added five hold buffers, moved no other
+cell, rerouted 11 nets and left every other wire as it was, and the finished
+database gave `SIGNOFF PASS` with hold at FF +2.4 ps.
 
 Closed: the specification and reference model, the full RTL at WINDOW 16,
 the testbench with six runs and a clock-gate bench, coverage and mutants,
