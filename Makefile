@@ -177,3 +177,5 @@ signoff: $(BUILD)/final.odb views runs/$(DESIGN).route.png
 	echo "signoff $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+include flow/eco.mk

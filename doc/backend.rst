@@ -543,3 +543,77 @@ target                           planted fault
 ``check-views-fails``            ``in_data[31]`` and ``in_data[30]`` swapped in the LEF, and the
                                  FF model in place of the SS model
 ===============================  ===============================================================
+
+Functional ECO: release 1.1
+---------------------------
+
+Release 1.1 adds the ``FRAME_COUNT`` register as a functional change to the
+routed 1.0 database, which keeps its layout. The 1.0 RTL and scripts stay as
+released, so ``make`` still rebuilds and signs off 1.0 in
+``build/limonite_map``. The change itself is the patch
+``eco/frame_count.patch``, and ``flow/eco.mk`` builds 1.1 beside 1.0 in
+``build/limonite_map-1.1``:
+
+==================  ======================================  ===============================================
+target              script                                  result
+==================  ======================================  ===============================================
+``eco-source``      ``eco_source.py``                       ``source/``, a copy of the checkout with the
+                                                            patch applied and its cases regenerated, and
+                                                            ``design.json``, which names the copy's files
+``eco-synth``       ``synth.tcl`` (the 1.0 script)          ``synth.v``, the patched RTL synthesized
+``eco-cones``       ``eco_generic.tcl``, ``eco_json.tcl``,  ``cones.json``, the changed and new registers
+                    ``eco_cones.py``                        and their fan-in cones
+``eco-functional``  ``eco_functional.tcl``,                 ``eco.odb``, the patched and routed database
+                    ``eco_route.tcl``
+``eco-finish``      ``finish.tcl``                          ``final.odb``, ``final.gds``, ``final.v``
+``eco-views``       ``views.tcl``                           ``views/``, as for 1.0
+``eco-checks``      the project's own checks                scan flush, reset check, targets, clock slew
+                                                            and views of 1.1
+==================  ======================================  ===============================================
+
+No tool computes a functional patch, so the ECO finds one in three steps.
+
+#. Technology mapping restructures logic across the whole netlist on any
+   change: of the released and patched netlists after synthesis, 2,201
+   register inputs differ in structure although one configuration register
+   was added. The registers that the patch changes are therefore found in
+   generic gates, ahead of mapping. ``eco_generic.tcl`` elaborates both RTLs
+   as ``synth.tcl`` does up to technology mapping, and Yosys proves every net
+   of the same name equal in both (``equiv_make``, ``equiv_simple``). The
+   nets left unproven are where the patch changes a function: here the read
+   multiplexer's 16 bits and the bad-address decode.
+#. ``eco_cones.py`` takes as changed every register whose generic fan-in
+   cone holds such a net or a new register: the 16 bits of the read data
+   register ``slot_word_q``, ``STATUS.BAD_ADDRESS`` and the clock gate of
+   ``STATUS``. The new registers are the 16 bits of ``frame_count_q`` and
+   their clock gate. It then walks back from the inputs of these 35
+   registers in the patched synthesis netlist to the registers, ports and
+   macros that both netlists have, which match the database by name.
+#. ``eco_functional.tcl`` copies those cones into the released routed
+   database. Registers keep their synthesis names, as scan flops like the
+   others, and gates get an ``eco_`` prefix. Each changed register's inputs
+   move to its new cone, and the gates that are left without a load are
+   removed, then theirs.
+
+The stage then places the new cells at the mean of their pins and legalises
+them with every other cell locked, and stops if a kept cell moved. The new
+clock gate is hung on the clock leaf net of the nearest clock gate, and the
+new flops on the new gate. Reset and scan-enable inputs join the nearest
+branch of those ports' buffer trees. The 16 new flops are put on the chain of
+the nearest kept scan flop, right after it, in a nearest-neighbour order, and
+``reports/scan_chains.rpt`` of the ECO build gives that chain its new length,
+which the scan flush reads. Timing repair follows on the released extraction,
+with 10 ps of extra hold margin at the clock pins of the new and changed
+registers and of the next flop on the chain, whose wires are only estimated
+until they are routed. Every other path is repaired only where it fails. The
+wires of every net on a new or resized cell and of every net that lost a pin
+are taken up, and ``eco_route.tcl`` routes them as in the 1.0 ECO round, with
+every other wire kept FIXED.
+
+The sign-off configuration ``signoff/limonite_map-1.1.toml`` includes the
+same limits, names the copy's RTL and testbench, and compares the layout with
+the released ``build/limonite_map/eco.odb`` in its ``[frozen]`` table: ports,
+pins, pin order and outline are kept, no start cell moves, and the clock tree
+is kept but for the new clock gate and flops. The removed gates are listed
+there with their reason. Its equivalence check compares the final netlist
+with the patched synthesis netlist, register by register.

@@ -133,11 +133,21 @@ address  name              access  reset    contents
 0x03     ``LLR_SCALE``     RW      4        [3:0] LLR scale in eighths, [15:4] read as 0
 0x04     ``STATUS``        RW1C    0        [0] DROPPED, [1] SHORT_FRAME, [2] BAD_ADDRESS
 0x05     ``DROP_COUNT``    RO/WC   0        dropped symbols, saturating at 0xFFFF
+0x06     ``FRAME_COUNT``   RO/WC   0        frame starts, saturating at 0xFFFF (release 1.1 on)
 =======  ================  ======  =======  ==================================================
 
 RO registers ignore writes. A write to ``STATUS`` clears the bits written as 1.
-A write of any value to ``DROP_COUNT`` clears it. A read or write of any other
-address sets ``STATUS.BAD_ADDRESS``, and a read returns the value 0.
+A write of any value to ``DROP_COUNT`` or ``FRAME_COUNT`` clears it. A read or
+write of any other address sets ``STATUS.BAD_ADDRESS``, and a read returns the
+value 0.
+
+``FRAME_COUNT`` exists from release 1.1. It counts every frame start as the
+Frames section defines it, including a start that ends a frame early and a
+start inside a frame of length 0. Idle slots, configuration words and dropped
+symbols never count. A symbol with ``in_frame_start`` high is never dropped,
+because it starts a frame, so only those three kinds of slot can carry
+``in_frame_start`` without a count. In release 1.0,
+address 0x06 is a bad address like 0x07 and above.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -161,6 +171,13 @@ symbol outside a frame                         dropped, ``STATUS.DROPPED`` set, 
                                                incremented
 symbol dropped in the slot before a read of    the read includes it
 ``STATUS`` or ``DROP_COUNT``
+frame start in the slot before a read of       the read includes it (release 1.1)
+``FRAME_COUNT``
+frame start in the slot after a write to       the count restarts at 0 and the start counts, so
+``FRAME_COUNT``                                a read after it returns 1 (release 1.1)
+frame start when ``FRAME_COUNT`` is 0xFFFF     the count stays at 0xFFFF (release 1.1)
+``in_frame_start`` high on an idle slot or a    ignored, and ``FRAME_COUNT`` does not count it
+configuration word                             (release 1.1)
 write of 1 to ``STATUS.DROPPED`` in the same   not possible: a slot is either a symbol or a word
 slot as a drop
 =============================================  =====================================================

@@ -307,3 +307,61 @@ comparison.
 cells for your own runs. A latch that is transparent while ``CLK`` is low
 captures ``ENA | SE``, and ``GCLK`` is ``CLK`` and the latch. The sign-off
 command brings its own cell models, so this file is not in ``design.json``.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``FRAME_COUNT`` through the patch ``eco/frame_count.patch``,
+which changes the RTL, the reference model, its self-checks and the case
+generator, and adds one run to ``design.json``. ``make eco-source`` applies
+it to a copy of the checkout in ``build/limonite_map-1.1/source``,
+regenerates the cases there and writes ``build/limonite_map-1.1/design.json``,
+which names the copy's files and gives every run
+``+cases=build/limonite_map-1.1/source/tests/cases``. The testbench itself is
+unchanged. ``signoff/limonite_map-1.1.toml`` judges that copy, and its extra
+bench runs the new case too.
+
+``+test=frame_count`` checks ``FRAME_COUNT``. It counts frames that start
+normally, early and inside a frame of length 0, and it reads the count in the
+slot after a start. Idle slots, configuration reads and writes, and symbols
+sampled during reset carry ``in_frame_start`` high and must not count, and
+dropped symbols must not count either. The count is cleared by writes of
+several values, with a read or a frame start in the next slot, and by resets
+in mid-frame, with a read or a frame start in the first cycle after. The run
+reads 0x06 and 0x07 and checks that only 0x07 sets ``STATUS.BAD_ADDRESS``.
+
+Saturation is reached with 65,537 one-symbol frames in consecutive slots. The
+first 0x8000 run at ``FRAME_LENGTH`` = 1, and the rest are starts inside a
+frame of length 0. Reads on the way up check the carries (0xFF, 0x100, 0xFFF,
+0x1000, 0x7FFF, 0x8000) and the last three counts before 0xFFFF, and three
+later starts must leave the count there. The run has 65,948 cycles and takes
+about 3.3 s on the RTL under Verilator, so the seven runs together stay near
+4 s of the 40 s that the sign-off command allows. In ``config``, the seven
+random reads of 0x06 now return the count instead of 0, and the case's other
+bad addresses are unchanged.
+
+These figures come from ``signoff run signoff/limonite_map.toml --only
+design,bench,coverage,mutants -j 4`` on a checkout with the patch applied,
+on 2026-12-25:
+
+==========================  ===================  ==========================
+figure                      main bench alone     with the clock-gate watch
+==========================  ===================  ==========================
+mutants, all modules        29 of 30 (96.7%)     30 of 30 (100%)
+mutants, control logic      14 of 20 (70%)       20 of 20 (100%)
+coverage, lines             100% (493 of 493)    100%
+coverage, branches          99.4% (179 of 180)   99.4%
+==========================  ===================  ==========================
+
+The seven survivors of the main bench are those of release 1.0 under other
+numbers. The one branch that no run reaches is the one of 1.0, the "not
+saturated" arm of ``DROP_COUNT``, because no run saturates that count. The
+draw holds one mutant in the new code (``write_frame_count`` stuck at 1),
+which is caught. Draws with ``--seed 2`` and ``--seed 3`` caught every
+mutant in the new code, one of them (bit 8 of the cleared count stuck at 0)
+only in ``frame_count``, through its read at 0x100.
+
+A copy in which the count wraps instead of saturating fails only
+``frame_count``, with ``read data address 0x06 value 0x0000 (expected address
+0x06 value 0xffff)``. Copies that count every configuration word, count
+drops, reset the count to 1, or keep 0x06 a bad address fail it as well.
