@@ -242,6 +242,13 @@ so a new placement can move a flop to another chain and change each length
 by one. Take the lengths from ``reports/scan_chains.rpt`` of the build that
 made your views.
 
+In release 1.1 chain 1 holds 716 flops. The ECO put the 16 flops of
+``FRAME_COUNT`` (``u_config.frame_count_q``) on it after
+``u_branch_rf.g_entry[35].inverted_q[21]``, so its ends are unchanged and,
+with an even length, it still does not invert. The macro then has 5,613
+scan flops. ``build/limonite_map-1.1/reports/scan_chains.rpt`` gives the
+lengths of 1.1.
+
 The macro shifts at 200 MHz (5.0 ns). ``scan_en`` drives the scan muxes of
 all 5,597 flops and the test enables of the 183 clock gates, so every gate
 passes the clock while it is high. In functional operation hold ``scan_en``

@@ -287,7 +287,8 @@ end of chain 0 was unknown in the first cycle).
 
 With the RTL at the time of writing the chains hold 699 or 700 of the 5,597
 scan flops each. A scan flop's clock comes through one of 183 clock gates for
-5,145 of them.
+5,145 of them. Release 1.1 adds 16 flops on a clock gate of their own to
+chain 1, which then holds 716 of 5,613 scan flops.
 
 Clocks and modes
 ----------------

@@ -75,8 +75,8 @@ $(ECO_BUILD)/cones.json: $(ECO_BUILD)/cones.digest
 	  --output $@)
 
 # The ECO on the released routed database and its routing in the sessions of the 1.0 ECO stage. A check with
-# the router's checker then takes up the nets of any marker for one more session, and the last check must
-# find none.
+# the router's checker then takes up the nets of any new marker for one more round of those sessions, and the
+# last check must find none. A session with nothing to route ends at once.
 ECO_STAGE_INPUTS := $(BACKEND_COMMON) $(BUILD)/eco.odb $(BUILD)/eco.spef $(REPORTS)/scan_chains.rpt \
   $(ECO_BUILD)/cones.json $(FLOW)/eco_functional.tcl $(FLOW)/eco_overlaps.py $(FLOW)/eco_route.tcl \
   $(FLOW)/eco_patch.tcl $(FLOW)/eco_check.tcl
@@ -91,6 +91,7 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.digest
 	$(call eco_stage,eco_check_released,ECO_CHECK_RELEASED=1 $(ECO_ENV) $(OPENROAD_ROUTE) $(FLOW)/eco_check.tcl)
 	$(call eco_stage,eco_check,BUILD_DIR=$(ECO_BUILD) $(OPENROAD_ROUTE) $(FLOW)/eco_check.tcl)
 	$(call eco_stage,eco_route_checked,BUILD_DIR=$(ECO_BUILD) $(OPENROAD_ROUTE) $(FLOW)/eco_route.tcl)
+	$(call eco_stage,eco_route_checked_again,BUILD_DIR=$(ECO_BUILD) $(OPENROAD_ROUTE) $(FLOW)/eco_route.tcl)
 	$(call eco_stage,eco_check_final,ECO_CHECK_FINAL=1 BUILD_DIR=$(ECO_BUILD) $(OPENROAD_ROUTE) $(FLOW)/eco_check.tcl)
 
 # Fill, GDS and views as for 1.0

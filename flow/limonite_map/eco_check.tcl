@@ -21,13 +21,27 @@ proc marker_keys {file} {
   return $keys
 }
 
-# Check the whole die with the router's own checker, in eight strips, since one check of the whole die
-# took more than 48 GB. Inside the routing sessions the router does not report a
-# short between a wire that it routes and a FIXED wire, and on this ECO it left a new via on a kept M2 wire.
-# On the released database the checker reports a few hundred markers that the sign-off check does not, so
-# only markers that the released database lacks count.
+# Check the whole die with the router's own checker, which reads every wire alike. Inside the routing
+# sessions the router does not report a short between a wire that it routes and a FIXED wire, and on this ECO
+# it left a new via on a kept M2 wire. The check runs in eight strips, since one check of the whole die took
+# more than 48 GB. On the routing gcell grid of 0.57 um the checker reports about 800 markers on the released
+# database, which sign-off passed, and on a 1.8 um grid a few. Only markers that the released database lacks
+# count.
+set check_gcell_um 1.8
 proc check_die {file} {
-  set die [[ord::get_db_block] getDieArea]
+  global check_gcell_um
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+
+  # Check on a coarser gcell grid, and put the routing grid back before anything is written
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set step [expr {int($check_gcell_um * [$block getDbUnitsPerMicron])}]
+  $grid resetGrid
+  $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+  $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+
   set strips 8
   set width [expr {([$die dx] + $strips - 1) / $strips}]
   set output [open $file w]
@@ -40,7 +54,15 @@ proc check_die {file} {
   }
   close $output
   file delete $file.strip
+
+  $grid resetGrid
+  $grid addGridPatternX [lindex $grid_x 0] [llength $grid_x] [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  $grid addGridPatternY [lindex $grid_y 0] [llength $grid_y] [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+  if {[$grid getGridX] ne $grid_x || [$grid getGridY] ne $grid_y} {
+    error "eco check: the routing gcell grid could not be restored"
+  }
 }
+
 if {$released} {
   read_db $::env(RELEASED_DB)
   check_die $released_markers
