@@ -610,6 +610,25 @@ wires of every net on a new or resized cell and of every net that lost a pin
 are taken up, and ``eco_route.tcl`` routes them as in the 1.0 ECO round, with
 every other wire kept FIXED.
 
+Two faults of routing against FIXED wires showed on the first 1.1 database,
+which failed LVS. Kept wires ran through the new flops' own M1 and M2, since
+the router does not check a FIXED wire against a cell's metal, and the router
+put a new via on a kept M2 wire without reporting the short. The stage
+therefore also takes up every kept net whose wires cross a new cell on M1 or
+M2 (``eco_overlaps.py`` reads them from a DEF), and ``eco_check.tcl`` then
+checks the whole die with the router's checker (``drt::check_drc``) in eight
+strips. The checker's result depends on the gcell grid: on the routing grid of
+0.57 um it reports about 800 markers on the released database, which sign-off
+passed, and on a 1.8 um grid 27. The check runs on the 1.8 um grid and puts
+the routing grid back, counts as new only the markers that the released
+database lacks at the same place, and takes up the nets of every new marker
+for one more round of routing sessions. The last check must find none.
+
+On the 1.0 closing build the stage added 259 cells (the 255 cells of the
+cones and 4 hold buffers), removed 79, moved and resized none, rerouted 572
+nets and then 2 more for the check's markers, and took 58 minutes, 49 of
+them in two routing sessions (``runs/08_release_1_1.rst``).
+
 The sign-off configuration ``signoff/limonite_map-1.1.toml`` includes the
 same limits, names the copy's RTL and testbench, and compares the layout with
 the released ``build/limonite_map/eco.odb`` in its ``[frozen]`` table: ports,

@@ -1,5 +1,109 @@
-Limonite-MAP release 1.0
-========================
+Limonite-MAP releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 adds one configuration register to release 1.0, as a functional
+ECO on the routed 1.0 database that keeps its layout:
+
+=======  ================  ======  =======  ================================================
+address  name              access  reset    contents
+=======  ================  ======  =======  ================================================
+0x06     ``FRAME_COUNT``   RO/WC   0        frame starts since reset or the last write,
+                                            saturating at 0xFFFF
+=======  ================  ======  =======  ================================================
+
+Address 0x06 is no longer a bad address. Nothing else changes: ports,
+latency, LLRs, the other registers and reset behave as in 1.0. The
+Limonite-MAP interface document gives the register's rules and its rows in
+the table of where requests meet.
+
+Status
+~~~~~~
+
+Release 1.1 passes sign-off on the database that the ECO made from the 1.0
+closing build: ``signoff run signoff/limonite_map-1.1.toml`` gave
+``SIGNOFF PASS``, and every one of the project's own checks on the ECO
+layout passed (``runs/08_release_1_1.rst``). ``signoff/pending`` is empty.
+A run with ``--record`` wrote the 1.1 row of ``runs/signoff.csv``, and
+``signoff run signoff/limonite_map-1.1.toml --release`` on the same database
+then gave ``SIGNOFF PASS`` with 30 checks passed, the record among them.
+It is not yet the result of one ``make signoff`` from a clean checkout of
+one commit, which rebuilds 1.0, signs it off, makes 1.1 and signs that off
+in one run: the 1.1 stages ran on the 1.0 build of the earlier release, whose
+stages are unchanged since. That run is the next step, and until it passes
+the figures below stand for the scripts of commit b837f89 on that build.
+
+ECO figures
+~~~~~~~~~~~
+
+================================  ===========================  ==========================
+figure                            limit or goal                1.1
+================================  ===========================  ==========================
+registers changed, added          as the patch needs           18 changed, 17 new
+cells added, removed, resized     at most 289, 151, none       259, 79, 0
+start cells moved                 none                         0
+nets rerouted                     at most 660                  623
+router and check markers          none                         0
+ECO stage                                                      58 min, 49 of it routing
+setup slack, functional SS        0 or more at 1.176 ns        +48.1 ps (1.0: +45.7)
+hold slack, functional SS / FF    0 or more                    +24.2 / +6.2 ps (1.0: +7.3)
+hold slack, shift SS / FF         0 or more                    +21.2 / +6.2 ps
+static drop, worst rail           at most 3%                   1.30%
+power on the workload                                          59.8 mW
+scan chains                       full scan                    8, chain 1 of 716 flops
+================================  ===========================  ==========================
+
+Sign-off's ``[frozen]`` check compares the layout with the released routed
+database: ports, pins, pin order and outline are kept, no start cell moved,
+and the clock tree differs only by the new clock gate and flops. ``equiv``
+proved the ECO netlist equal to the patched RTL's synthesis netlist, register
+by register, and ``rtl`` compared it with the patched RTL.
+
+Known weaknesses of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Hold at FF is +6.2 ps, 1.1 ps less than in 1.0, on
+  ``u_input.data_q[15]`` to ``u_config.frame_length_q[15]``. That register
+  did not change, but the net from ``data_q[15]`` now also feeds the new
+  cones and was rerouted. The ECO's extra hold margin of 10 ps covers only
+  the new and changed registers and the next flop on the scan chain.
+- The ECO stage routes with every kept wire FIXED. The router does not check
+  its own wires against FIXED ones, so the stage checks the whole die with
+  the router's checker afterwards and counts only markers that the released
+  database lacks. On the released database that checker reports 27 markers
+  that sign-off does not, and a real fault at one of those places would go
+  unseen until sign-off.
+- The ECO took 58 minutes, 49 of them in two routing sessions, because each
+  session makes one pass over the whole die, and make runs the routing
+  session up to four times.
+- The mutant scores of the main bench on the patched RTL are 96.7% and 70%,
+  as in 1.0, exactly at the control-logic bar.
+- The ``rst_n`` fan-out still gives the worst setup path, and the new clock
+  gate adds one more enable on it.
+
+Rebuilding 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.0 RTL and flow scripts are unchanged, and ``make signoff`` from a
+clean checkout still rebuilds and signs off 1.0 in ``build/limonite_map``
+first. It then makes 1.1 in ``build/limonite_map-1.1``: it copies the
+checkout, applies ``eco/frame_count.patch`` to the copy (RTL, reference
+model, case generator and one more testbench run), synthesizes the patched
+RTL with the 1.0 synthesis script, runs the ECO stage on the routed 1.0
+database, fills, streams the GDS, writes the views and signs off 1.1 with
+``signoff/limonite_map-1.1.toml`` and the project's own checks on the ECO
+netlist. ``make eco-views`` and ``make eco-checks`` build and check 1.1
+alone, after a 1.0 build. The tracked RTL stays that of 1.0, so
+``tb/run_bench.sh`` and ``signoff/limonite_map.toml`` judge 1.0, and the
+copy in ``build/limonite_map-1.1/source`` holds the 1.1 RTL and cases.
+
+The hand-off views of 1.1 have the names of those of 1.0 and are in
+``build/limonite_map-1.1/views``.
+
+Release 1.0
+-----------
 
 Release 1.0 hands the PHY top the ``limonite_map`` detector as a flat ASAP7
 hard macro: one 4D symbol per cycle in, 15 saturated 5-bit LLRs per symbol
@@ -8,7 +112,7 @@ placed cells. The Limonite-MAP integration document tells you how to place,
 power, clock, time and test it.
 
 Status
-------
+~~~~~~
 
 Release 1.0 is signed off. Its figures come from one run of ``make signoff``
 from a clean checkout of commit f9a8241. The sign-off command gave
@@ -41,7 +145,7 @@ reached. Figures that touch an SRAM rest on the fakeram's typical-only model
 and are estimates.
 
 Contents
---------
+~~~~~~~~
 
 The hand-off views are built from a checkout by ``make views`` into
 ``build/limonite_map/views`` and read back by ``make check-views``:
@@ -86,7 +190,7 @@ Runs                                the table of runs and a record of each run t
 ==================================  ===================================================
 
 Rebuilding the release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 With ``FLOW_HOME`` naming the OpenROAD flow scripts and the tools of the
 README installed, run from a clean checkout::
@@ -125,7 +229,7 @@ with their planted faults. From synthesis to the views the flow took about
 2 hours 15 minutes, and 2 hours 43 minutes with the sign-off steps.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - Hold at FF has 7.3 ps to spare. A top that times the macro flat may see a
   few ps less.

@@ -340,9 +340,10 @@ about 3.3 s on the RTL under Verilator, so the seven runs together stay near
 random reads of 0x06 now return the count instead of 0, and the case's other
 bad addresses are unchanged.
 
-These figures come from ``signoff run signoff/limonite_map.toml --only
-design,bench,coverage,mutants -j 4`` on a checkout with the patch applied,
-on 2026-12-25:
+These figures come from ``signoff run signoff/limonite_map-1.1.toml`` on the
+patched copy, whose extra bench runs ``frame_count`` too, on 2026-12-26. A
+run of ``signoff/limonite_map.toml`` on a checkout with the patch applied
+gave the same scores.
 
 ==========================  ===================  ==========================
 figure                      main bench alone     with the clock-gate watch

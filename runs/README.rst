@@ -121,3 +121,23 @@ table.
      - 0 / 0
      - 56,771, 57.0%
      - ``07_closure.rst``
+   * - release 1.1, FRAME_COUNT ECO on the 1.0 closing build, first attempt
+     - ECO scripts before their commit in f57481d
+     - ECO, finish, sign-off (FAIL: LVS shorts, routing)
+     - +48.2
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 / 0, 4 LVS shorts
+     - 58,913, 58.0%
+     - ``08_release_1_1.rst``
+   * - release 1.1, kept wires over new cells rerouted, routing checked against 1.0
+     - b837f89
+     - ECO, finish, views, sign-off (PASS) and own checks
+     - +48.1
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 / 0
+     - 58,913, 58.0%
+     - ``08_release_1_1.rst``

@@ -18,3 +18,22 @@ limonite_map,setup_slack_ns,0.045732
 limonite_map,synth_cells,51906
 limonite_map,timed_endpoints,23686
 limonite_map,wire_length_um,295231
+limonite_map-1.1,bench_cycles,3999
+limonite_map-1.1,bench_latency_cycles,80
+limonite_map-1.1,bench_symbols_per_kcycle,1000
+limonite_map-1.1,bench_throughput_end_ns,2880.02
+limonite_map-1.1,bench_throughput_start_ns,1704.02
+limonite_map-1.1,bench_window,16
+limonite_map-1.1,cell_area_um2,7506.5
+limonite_map-1.1,core_area_um2,15969.2
+limonite_map-1.1,die_area_um2,16552.8
+limonite_map-1.1,excepted_endpoints,8
+limonite_map-1.1,exceptions,4
+limonite_map-1.1,hold_slack_ns,0.006176
+limonite_map-1.1,latency_beyond_windows,16
+limonite_map-1.1,period_ns,1.176
+limonite_map-1.1,power_mw,59.8213
+limonite_map-1.1,setup_slack_ns,0.048118
+limonite_map-1.1,synth_cells,52091
+limonite_map-1.1,timed_endpoints,23752
+limonite_map-1.1,wire_length_um,296767

@@ -125,3 +125,10 @@ max = 151
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Rerouted: the 572 nets that the stage takes up (on new cells, on pins that the patch moves or frees, and
+# kept wires over new cells), the output nets of the 79 removed gates, and a few that the routing checks
+# take up again
+[[goal]]
+figure = "nets_rerouted"
+max = 660

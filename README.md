@@ -7,14 +7,25 @@ saturated 5-bit LLRs per symbol, in arrival order, at a fixed latency. It is a
 flat ASAP7 hard macro, `limonite_map`, clocked at 850 MHz at the SS corner,
 with eight SRAMs and 58,733 placed cells.
 
-This is release 1.0, signed off. Its figures come from one run of
-`make signoff` from a clean checkout, which built every stage at commit
-2e84a63 through detailed routing and finished at f9a8241 with `SIGNOFF PASS`
-and every one of the project's own checks and their planted-fault runs
-passing (`runs/07_closure.rst`). The commits between changed no input of the
-stages before the ECO round. `make signoff` at commit 5ec0c38, the last that
-changed the flow, then reran the ECO stage and every sign-off step on the
-same build and passed again.
+This README describes releases 1.0 and 1.1. Release 1.1 adds the
+`FRAME_COUNT` register (0x06) to 1.0 as a functional ECO on the routed 1.0
+database, whose layout it keeps (`doc/release.rst`).
+
+Release 1.0 is signed off. Its figures come from one run of `make signoff`
+from a clean checkout, which built every stage at commit 2e84a63 through
+detailed routing and finished at f9a8241 with `SIGNOFF PASS` and every one
+of the project's own checks and their planted-fault runs passing
+(`runs/07_closure.rst`). The commits between changed no input of the stages
+before the ECO round. `make signoff` at commit 5ec0c38, the last that changed
+the 1.0 flow, then reran the ECO stage and every sign-off step on the same
+build and passed again.
+
+Release 1.1 passes sign-off (`SIGNOFF PASS` with
+`signoff/limonite_map-1.1.toml`) and the project's own checks on the database
+that its ECO stage made from that 1.0 build, with the scripts of commit
+b837f89 (`runs/08_release_1_1.rst`). Its figures are from that run. One
+`make signoff` from a clean checkout of one commit, which rebuilds and signs
+off both releases, has not been run yet.
 
 ![routed limonite_map](runs/limonite_map.route.png)
 
@@ -47,6 +58,19 @@ fakeram's typical-only Liberty and are estimates.
 | coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% / 99.4%, 100% / 100% with the clock-gate bench (96.7% / 70% by the main bench alone) |
 | power on the workload | none | 59.8 mW |
 
+Release 1.1 changes these figures, from its sign-off run on the 1.0 build
+(scripts of b837f89); every other row holds as for 1.0:
+
+| target | limit | measured, release 1.1 |
+|---|---|---|
+| clock, SS | 1.176 ns | setup slack +48.1 ps at SS, +183.0 at TT, +248.2 at FF |
+| hold at SS, TT and FF | 0 or more | functional +24.2 / +16.1 / +6.2 ps, shift +21.2 / +16.1 / +6.2 ps |
+| layout kept | no start cell moved, ports, pins and outline kept | 0 moved, `[frozen]` passed |
+| ECO size | at most 289 cells added, 151 removed, 660 nets rerouted | 259 added (16 flops, a clock gate, 238 gates, 4 hold buffers), 79 removed, 623 rerouted |
+| equivalence | ECO netlist equal to the patched RTL's synthesis | passed |
+| scan | full scan | 8 chains, chain 1 of 716 flops, flush passed |
+| coverage, mutants | as for 1.0 | 100% / 99.4%, 100% / 100% with the clock-gate bench (96.7% / 70% by the main bench alone) |
+
 ## Status
 
 Release 1.0 is signed off. The closing run rebuilt every stage from RTL to
@@ -59,33 +83,52 @@ scan targets, the scan flush of all eight chains, the four-state reset
 check, the layout targets, the register file, the clock-tree slew, and the
 read-back of every hand-off view. Each of their planted-fault runs failed as
 it should. `signoff run --release` on the same database gave `SIGNOFF PASS`
-with 28 checks passed. `signoff/pending` is empty. RTL is frozen at commit
-bb55d70.
+with 28 checks passed. RTL is frozen at commit bb55d70.
 
-The ECO stage was proven on the routed database of commit 32a20dd, which
-missed hold at FF by 6.5 ps: it added five hold buffers, moved no other
-cell, rerouted 11 nets and left every other wire as it was, and the finished
-database gave `SIGNOFF PASS` with hold at FF +2.4 ps.
+Release 1.1 passes sign-off on its ECO database. The ECO stage found the 18
+changed and 17 new registers by proof on generic netlists of both RTLs,
+copied their cones from the patched synthesis into the routed 1.0 database,
+removed 79 gates left without a load, put the 16 new flops on scan chain 1
+and rerouted 623 nets with no other cell moved, in 58 minutes.
+`signoff run signoff/limonite_map-1.1.toml` gave `SIGNOFF PASS`, `frozen`,
+`equiv` and `lvs` among the checks, and `make eco-checks` passed: the scan
+flush with chain 1 at 716 flops and its planted cut chain, the four-state
+reset check on the patched RTL and the ECO netlist, the layout targets, the
+clock slew and the read-back of the 1.1 views. `signoff/pending` is empty,
+and `signoff run signoff/limonite_map-1.1.toml --release` gave `SIGNOFF PASS`
+with 30 checks passed.
 
 Closed: the specification and reference model, the full RTL at WINDOW 16,
-the testbench with six runs and a clock-gate bench, coverage and mutants,
-constraints for both modes, the flow from synthesis to GDS, the ECO stage,
-the hand-off views and their read-back, the power grid, routing with no
-violation, the project's own checks, CI (`make ci`), and the integration
-notes (`doc/integration.rst`).
+the testbench with six runs (seven in 1.1) and a clock-gate bench, coverage
+and mutants of both releases, constraints for both modes, the flow from
+synthesis to GDS, the ECO stages of both releases, the hand-off views and
+their read-back, the power grid, routing with no violation, the project's own
+checks, CI (`make ci`, both configurations), and the integration notes
+(`doc/integration.rst`).
+
+Open:
+
+- One `make signoff` from a clean checkout of one commit, rebuilding 1.0,
+  signing it off, making 1.1 and signing that off. The 1.0 figures come from
+  a run that built the stages before the ECO round at 2e84a63 and finished at
+  f9a8241, and the 1.1 figures from its ECO stages run on that build. It needs
+  about four hours.
 
 Known weaknesses:
 
-- Hold at FF has 7.3 ps to spare. A top level that times the block flat may
-  see a few ps less.
+- Hold at FF has 7.3 ps to spare in 1.0 and 6.2 ps in 1.1, where a register
+  whose launching net the ECO rerouted lost 1.1 ps. A top level that times
+  the block flat may see a few ps less.
 - The mutant scores that bind at a release are the main bench's, 96.7% of
-  all mutants and 70% of control-logic mutants, exactly at that bar. The
-  clock-gate bench that kills the last seven reaches inside the design, so it
-  runs only as an extra bench.
+  all mutants and 70% of control-logic mutants, exactly at that bar, in both
+  releases. The clock-gate bench that kills the last seven reaches inside the
+  design, so it runs only as an extra bench.
 - An ECO round costs about 20 minutes of detailed routing for any patch,
-  since the router's first pass covers the whole die, and twice that when a
-  kept net must be taken up and routed again. The kept wires of a database
-  that went through a round stay FIXED.
+  since the router's first pass covers the whole die, and the 1.1 ECO needed
+  two such sessions. The kept wires of a database that went through a round
+  stay FIXED, and the router does not check its own wires against them, so
+  the 1.1 ECO checks the whole die with the router's checker afterwards and
+  counts only markers that the released database lacks.
 - `rst_n` fans out unregistered over the die and gives the worst setup path.
 - The timing models hold no scan timing, since they are written in the
   functional mode. Time scan shift flat.
@@ -98,13 +141,16 @@ The test command, run by CI, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks with mutants,
-the flow through global placement, the sign-off command's early checks on the
-placed database and the floorplan check. `make signoff` rebuilds every stage
-from RTL to GDS and runs the whole sign-off and the project's own checks. It
-took 2 hours 43 minutes on this machine, 116 minutes of it in detailed
-routing, which needs 24 GB of memory with 12 threads, so run nothing heavy
-beside it.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks
+of both releases (1.1 on the patched copy that `make eco-source` writes), the
+flow through global placement, the sign-off command's early checks on the
+placed database and the floorplan check. CI took about 11 minutes from a
+clean clone. `make signoff` rebuilds every stage of both releases from RTL to
+GDS and runs both sign-off configurations and the project's own checks. For
+1.0 alone it took 2 hours 43 minutes on this machine, 116 minutes of it in
+detailed routing, which needs 24 GB of memory with 12 threads, so run nothing
+heavy beside it. The 1.1 stages add about 70 minutes (58 of them the ECO
+stage) and the 1.1 sign-off about 15.
 `build/` may be a link to a larger disk.
 
 | target | what it does |
@@ -114,8 +160,10 @@ beside it.
 | `make views` | the hand-off views: GDS, LEF, late and early Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode |
 | `make unit-picture` | draws the placement with each unit in its own colour, `doc/limonite_map.units.png` |
 | `make check-views` | reads every hand-off view back against the layout and flat timing |
-| `make signoff` | every stage, the sign-off command and the project's own checks |
-| `tb/run_bench.sh` | the six testbench runs on the RTL |
+| `make eco-source`, `eco-synth`, `eco-cones`, `eco-functional`, `eco-finish`, `eco-views` | release 1.1 in `build/limonite_map-1.1`: the patched copy, its synthesis, the changed cones, the ECO on the routed 1.0 database, fill and GDS, and the views |
+| `make eco-checks` | the project's own checks on the 1.1 layout |
+| `make signoff` | every stage of both releases, both sign-off configurations and the project's own checks |
+| `tb/run_bench.sh` | the six testbench runs on the 1.0 RTL |
 | `python3 model/check_model.py` | the reference model's self-check |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases` |
 
@@ -134,5 +182,5 @@ numpy, and the ORFS ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 - `doc/verification.rst`: the testbench runs and what they check.
 - `doc/design_review.rst`: faults found in the plan, their fixes and the tests that cover them.
 - `doc/integration.rst`: what the PHY top needs to place, power, clock, time and test the macro.
-- `doc/release.rst`: release 1.0, its contents, how to rebuild it and its known weaknesses.
+- `doc/release.rst`: releases 1.0 and 1.1, their contents, how to rebuild them and their known weaknesses.
 - `runs/`: the runs table and a record of each run that decided something.
