@@ -81,7 +81,8 @@ Known weaknesses of 1.1
 - The mutant scores of the main bench on the patched RTL are 96.7% and 70%,
   as in 1.0, exactly at the control-logic bar.
 - The ``rst_n`` fan-out still gives the worst setup path, and the new clock
-  gate adds one more enable on it.
+  gate adds one more enable on it, with +108.1 ps at SS against +48.1 ps at
+  the worst register-file gate.
 
 Rebuilding 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -152,12 +152,15 @@ failed as it should; the four-state reset check on the patched RTL and the ECO
 netlist; the layout targets; and the read-back of every 1.1 view, with the
 models within 1.26 ps of flat timing.
 
-What was not checked
---------------------
+The reset path, and what was not run
+------------------------------------
 
 The worst setup path at SS is still from ``rst_n`` to the register file's
-clock-gate enables. The new clock gate takes ``~rst_n`` into its enable as the
-others do, on the ``rst_n`` branch ``net4846``, and sign-off's setup slack at
-SS rose from +45.7 to +48.1 ps. This run was not one ``make signoff`` from a
-clean checkout of one commit: 1.0 comes from the closing build of the earlier
-release, and the 1.1 stages ran on it.
+clock-gate enables (``u_branch_rf.g_entry[47]``, +48.1 ps). The new clock gate
+takes ``~rst_n`` into its enable as ``DROP_COUNT``'s does, on the ``rst_n``
+branch ``net4846``, and sign-off gives its enable +108.1 ps at SS, against
++95.3 ps for ``DROP_COUNT``'s gate and +80.9 ps for ``FRAME_LENGTH``'s.
+
+This run was not one ``make signoff`` from a clean checkout of one commit:
+1.0 comes from the closing build of the earlier release, and the 1.1 stages
+ran on it with the scripts of b837f89.

@@ -144,7 +144,7 @@ The test command, run by CI, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
 of both releases (1.1 on the patched copy that `make eco-source` writes), the
 flow through global placement, the sign-off command's early checks on the
-placed database and the floorplan check. CI took about 11 minutes from a
+placed database and the floorplan check. CI took 7 minutes from a
 clean clone. `make signoff` rebuilds every stage of both releases from RTL to
 GDS and runs both sign-off configurations and the project's own checks. For
 1.0 alone it took 2 hours 43 minutes on this machine, 116 minutes of it in
