@@ -29,6 +29,8 @@ layout passed (``runs/08_release_1_1.rst``). ``signoff/pending`` is empty.
 A run with ``--record`` wrote the 1.1 row of ``runs/signoff.csv``, and
 ``signoff run signoff/limonite_map-1.1.toml --release`` on the same database
 then gave ``SIGNOFF PASS`` with 30 checks passed, the record among them.
+``make signoff`` at commit 79df271 on the same build, with no stage out of
+date, passed every sign-off step of both releases (9 passed, 0 failed).
 It is not yet the result of one ``make signoff`` from a clean checkout of
 one commit, which rebuilds 1.0, signs it off, makes 1.1 and signs that off
 in one run: the 1.1 stages ran on the 1.0 build of the earlier release, whose

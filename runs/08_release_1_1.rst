@@ -161,6 +161,13 @@ takes ``~rst_n`` into its enable as ``DROP_COUNT``'s does, on the ``rst_n``
 branch ``net4846``, and sign-off gives its enable +108.1 ps at SS, against
 +95.3 ps for ``DROP_COUNT``'s gate and +80.9 ps for ``FRAME_LENGTH``'s.
 
-This run was not one ``make signoff`` from a clean checkout of one commit:
+``make signoff`` at commit 79df271 on the same build, where no stage was out
+of date, then ran every sign-off step of both releases in 36 minutes::
+
+    SIGNOFF PASS limonite_map: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS limonite_map-1.1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    9 passed, 0 failed
+
+Neither was one ``make signoff`` from a clean checkout of one commit:
 1.0 comes from the closing build of the earlier release, and the 1.1 stages
 ran on it with the scripts of b837f89.

@@ -141,3 +141,13 @@ table.
      - 0 / 0
      - 58,913, 58.0%
      - ``08_release_1_1.rst``
+   * - ``make signoff`` on the 1.0 closing build with the 1.1 stages, nothing out of date
+     - 79df271
+     - both sign-off configurations (PASS) and every own check, 9 of 9 steps
+     - +48.1 (1.1)
+     - 0
+     - +6.2 (FF, 1.1)
+     - 0
+     - 0 / 0
+     - 58,913, 58.0%
+     - ``08_release_1_1.rst``

@@ -23,9 +23,13 @@ build and passed again.
 Release 1.1 passes sign-off (`SIGNOFF PASS` with
 `signoff/limonite_map-1.1.toml`) and the project's own checks on the database
 that its ECO stage made from that 1.0 build, with the scripts of commit
-b837f89 (`runs/08_release_1_1.rst`). Its figures are from that run. One
-`make signoff` from a clean checkout of one commit, which rebuilds and signs
-off both releases, has not been run yet.
+b837f89 (`runs/08_release_1_1.rst`). Its figures are from that run. Then
+`make signoff` at commit 79df271 on the same build, where no stage was out of
+date, ran both sign-off configurations and every own check with their
+planted faults: `SIGNOFF PASS` for 1.0 (29 checks) and for 1.1 (30 checks),
+9 steps passed, 0 failed, in 36 minutes. One `make signoff` from a clean
+checkout of one commit, which rebuilds and signs off both releases, has not
+been run yet.
 
 ![routed limonite_map](runs/limonite_map.route.png)
 
