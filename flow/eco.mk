@@ -15,7 +15,7 @@ ECO_SIM := $(ECO_BUILD)/sim
 ECO_MACROS := fakeram7_128x64 fakeram7_256x32 fakeram_32x46
 
 .PHONY: eco-source eco-synth eco-cones eco-functional eco-finish eco-views eco-picture eco-checks \
-  eco-check-scan eco-check-scan-fails eco-check-reset-x eco-check-targets eco-check-clock-slew eco-check-views
+  eco-check-route-fails eco-check-scan eco-check-scan-fails eco-check-reset-x eco-check-targets eco-check-clock-slew eco-check-views
 
 eco-source: $(ECO_BUILD)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
@@ -119,8 +119,10 @@ $(ECO_VIEWS)/$(DESIGN).func.sdc $(ECO_VIEWS)/$(DESIGN).shift.sdc: $(ECO_VIEWS)/$
 	$(call eco_stage,eco_views_$*,BUILD_DIR=$(ECO_BUILD) VIEW=$* $(OPENROAD) $(FLOW)/views.tcl)
 
 # The project's own checks on the ECO layout: the scan flush with the longer chain, the four-state reset
-# check against the patched RTL and cases, the targets, the clock slew and the views
-eco-checks: eco-check-scan eco-check-scan-fails eco-check-reset-x eco-check-targets eco-check-clock-slew eco-check-views
+# check against the patched RTL and cases, the targets, the clock slew and the views, and the routing
+# check's planted short
+eco-checks: eco-check-scan eco-check-scan-fails eco-check-reset-x eco-check-targets eco-check-clock-slew eco-check-views \
+  eco-check-route-fails
 
 ECO_FLUSH = scripts/flush_scan_chains --cells $(SIM)/cells.v --chains $(ECO_REPORTS)/scan_chains.rpt
 eco-check-scan: $(ECO_BUILD)/final.v $(SIM)/cells.v
@@ -148,6 +150,23 @@ eco-check-clock-slew: $(ECO_BUILD)/final.odb
 
 eco-check-views: $(ECO_VIEW_FILES)
 	@BUILD_DIR=$(ECO_BUILD) scripts/check_views.py --views $(ECO_VIEWS) --work $(ECO_BUILD)/check_views
+
+# The ECO stage's last routing check on a copy of the ECO database with one new flop moved two sites over its
+# wires: it must confirm shorts and fail
+ECO_PLANTED_ROUTE := $(ECO_BUILD)/planted_route
+eco-check-route-fails: $(ECO_BUILD)/eco.odb
+	@mkdir -p $(ECO_PLANTED_ROUTE)/reports
+	@cp $(ECO_REPORTS)/eco_check_released.rpt $(ECO_PLANTED_ROUTE)/reports/
+	@rm -f $(ECO_PLANTED_ROUTE)/reports/eco.rpt
+	@ECO_DB=$(ECO_BUILD)/eco.odb BUILD_DIR=$(ECO_PLANTED_ROUTE) $(OPENROAD) $(FLOW)/eco_plant_short.tcl \
+	  > $(ECO_LOGS)/eco_plant_short.log 2>&1 || { cat $(ECO_LOGS)/eco_plant_short.log; exit 1; }
+	@if ECO_CHECK_FINAL=1 BUILD_DIR=$(ECO_PLANTED_ROUTE) $(OPENROAD_ROUTE) $(FLOW)/eco_check.tcl \
+	    > $(ECO_LOGS)/eco_check_planted.log 2>&1; then \
+	  cat $(ECO_LOGS)/eco_check_planted.log; echo "eco-check-route-fails: the moved flop passed"; exit 1; fi
+	@grep "^eco check: [0-9]* of [0-9]* confirmed" $(ECO_PLANTED_ROUTE)/reports/eco.rpt
+	@if ! grep -q "^eco check: violation type: Short " $(ECO_PLANTED_ROUTE)/reports/eco.rpt; then \
+	  cat $(ECO_LOGS)/eco_check_planted.log; echo "eco-check-route-fails: no confirmed short"; exit 1; fi
+	@echo "eco-check-route-fails: the moved flop's shorts were confirmed and the check failed"
 
 # Continuous integration of 1.1: the lock, design, bench, coverage and mutants of the patched RTL
 CI_STEPS += \

@@ -14,6 +14,9 @@ proc marker_keys {file} {
   set channel [open $file]
   set text [read $channel]
   close $channel
+  return [marker_text_keys $text]
+}
+proc marker_text_keys {text} {
   set keys {}
   foreach {- type box} [regexp -all -inline {violation type: ([^\n]*)\n[^\n]*\n\s*bbox = ([^\n]*)} $text] {
     dict incr keys "$type $box"
@@ -34,13 +37,7 @@ proc check_die {file} {
   set die [$block getDieArea]
 
   # Check on a coarser gcell grid, and put the routing grid back before anything is written
-  set grid [$block getGCellGrid]
-  set grid_x [$grid getGridX]
-  set grid_y [$grid getGridY]
-  set step [expr {int($check_gcell_um * [$block getDbUnitsPerMicron])}]
-  $grid resetGrid
-  $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
-  $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+  lassign [set_check_grid] grid grid_x grid_y
 
   set strips 8
   set width [expr {([$die dx] + $strips - 1) / $strips}]
@@ -55,12 +52,69 @@ proc check_die {file} {
   close $output
   file delete $file.strip
 
+  restore_grid $grid $grid_x $grid_y
+}
+
+# Set the checking grid, and give the routing grid for restore_grid
+proc set_check_grid {} {
+  global check_gcell_um
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set step [expr {int($check_gcell_um * [$block getDbUnitsPerMicron])}]
+  $grid resetGrid
+  $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+  $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+  return [list $grid $grid_x $grid_y]
+}
+proc restore_grid {grid grid_x grid_y} {
   $grid resetGrid
   $grid addGridPatternX [lindex $grid_x 0] [llength $grid_x] [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
   $grid addGridPatternY [lindex $grid_y 0] [llength $grid_y] [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
   if {[$grid getGridX] ne $grid_x || [$grid getGridY] ne $grid_y} {
     error "eco check: the routing gcell grid could not be restored"
   }
+}
+
+# Check a box of 6 um around each marker again on the same grid, and keep the markers that this local check
+# reports with the same type and box. A fault between two shapes, such as a via on another net's wire, lies
+# inside that box with both shapes. The strip check also reports markers that depend on the box checked:
+# on the 1.1 ECO it reported a same-net end-of-line space on M5 inside eco_net_138's own continuous M5 wire,
+# which a check of the 6 um box around it did not report.
+set confirm_halo_um 3.0
+proc confirm_markers {markers file} {
+  global confirm_halo_um
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($confirm_halo_um * $dbu)}]
+  lassign [set_check_grid] grid grid_x grid_y
+  set confirmed {}
+  set output [open $file w]
+  foreach marker $markers {
+    if {![regexp {violation type: (.*?) srcs:.*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} \
+        $marker - type x0 y0 x1 y1]} {
+      error "eco check: cannot read the box of the marker $marker"
+    }
+    set box [list [expr {round($x0 * $dbu) - $halo}] [expr {round($y0 * $dbu) - $halo}] \
+      [expr {round($x1 * $dbu) + $halo}] [expr {round($y1 * $dbu) + $halo}]]
+    drt::check_drc -output_file $file.box -box $box
+    set channel [open $file.box]
+    set text [read $channel]
+    close $channel
+    puts -nonewline $output $text
+    set keys [marker_text_keys $text]
+    regexp {bbox = [^
+]*} $marker found
+    if {[dict exists $keys "$type [string range $found 7 end]"]} {
+      lappend confirmed $marker
+    }
+  }
+  close $output
+  file delete $file.box
+  restore_grid $grid $grid_x $grid_y
+  return $confirmed
 }
 
 if {$released} {
@@ -83,9 +137,13 @@ foreach {marker type box} [regexp -all -inline {violation type: ([^\n]*)\n[^\n]*
   lappend new $marker
 }
 note $report "eco check: [llength $new] markers that the released database lacks, of [regexp -all -line {^violation type:} $text]"
+set new [lmap marker $new { regsub -all {\s+} $marker { } }]
+set confirmed [confirm_markers $new $build_dir/reports/eco_check_local.rpt]
 foreach marker $new {
-  note $report "eco check: [regsub -all {\s+} $marker { }]"
+  note $report "eco check: [expr {$marker in $confirmed ? {} : {not confirmed by the local check: }}]$marker"
 }
+note $report "eco check: [llength $confirmed] of [llength $new] confirmed by a check of the 6 um box around them"
+set new $confirmed
 
 # Take up every net that a new marker names and route them again, or stop when this is the last check
 if {![llength $new]} {
