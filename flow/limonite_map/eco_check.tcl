@@ -143,16 +143,19 @@ foreach marker $new {
   note $report "eco check: [expr {$marker in $confirmed ? {} : {not confirmed by the local check: }}]$marker"
 }
 note $report "eco check: [llength $confirmed] of [llength $new] confirmed by a check of the 6 um box around them"
-set new $confirmed
 
-# Take up every net that a new marker names and route them again, or stop when this is the last check
+# Before the last session, take up every net that a new marker names, confirmed or not, and route them again.
+# The last check stops on any confirmed marker.
+if {$final} {
+  close $report
+  if {[llength $confirmed]} {
+    error "eco check: [llength $confirmed] new markers left after the last routing session"
+  }
+  exit
+}
 if {![llength $new]} {
   close $report
   exit
-}
-if {$final} {
-  close $report
-  error "eco check: [llength $new] new markers left after the last routing session"
 }
 set taken {}
 foreach marker $new {
