@@ -568,7 +568,8 @@ target              script                                  result
 ``eco-finish``      ``finish.tcl``                          ``final.odb``, ``final.gds``, ``final.v``
 ``eco-views``       ``views.tcl``                           ``views/``, as for 1.0
 ``eco-checks``      the project's own checks                scan flush, reset check, targets, clock slew
-                                                            and views of 1.1
+                                                            and views of 1.1, and the routing check's
+                                                            planted short (``eco_plant_short.tcl``)
 ==================  ======================================  ===============================================
 
 No tool computes a functional patch, so the ECO finds one in three steps.
@@ -623,6 +624,23 @@ passed, and on a 1.8 um grid 27. The check runs on the 1.8 um grid and puts
 the routing grid back, counts as new only the markers that the released
 database lacks at the same place, and takes up the nets of every new marker
 for one more round of routing sessions. The last check must find none.
+
+The strip check also reports markers that depend on the box checked. In the
+run from a clean checkout of 687e626 it reported four end-of-line markers on
+M5 inside the new net ``eco_net_138``'s own continuous M5 wire (from 6.032 to
+6.108 um, the markers between 6.059 and 6.085 um), with no other net named.
+The router reported none, rerouting the net gave the same wire and the same
+markers, and the last check stopped the run. A check of the same database in
+a box of 6 um around them on the same grid reports none. So every new marker
+is now checked again in a box that reaches 3 um beyond it. Before the last
+routing session the nets of every new marker are still taken up, confirmed
+or not, and the last check stops only on a marker that the local check
+reports again with the same type and box. A fault between two shapes lies
+inside that box with both of them. ``make
+eco-check-route-fails`` moves the first new ``FRAME_COUNT`` flop two sites
+over its wires in a copy of the ECO database: the local check confirmed 20
+of 24 new markers there, shorts on M1, M2 and V1 among them, and the last
+check failed.
 
 On the 1.0 closing build the stage added 259 cells (the 255 cells of the
 cones and 4 hold buffers), removed 79, moved and resized none, rerouted 572

@@ -31,11 +31,18 @@ A run with ``--record`` wrote the 1.1 row of ``runs/signoff.csv``, and
 then gave ``SIGNOFF PASS`` with 30 checks passed, the record among them.
 ``make signoff`` at commit 79df271 on the same build, with no stage out of
 date, passed every sign-off step of both releases (9 passed, 0 failed).
-It is not yet the result of one ``make signoff`` from a clean checkout of
-one commit, which rebuilds 1.0, signs it off, makes 1.1 and signs that off
-in one run: the 1.1 stages ran on the 1.0 build of the earlier release, whose
-stages are unchanged since. That run is the next step, and until it passes
-the figures below stand for the scripts of commit b837f89 on that build.
+
+1.1 is not yet the result of one ``make signoff`` from a clean checkout of
+one commit. Such a run at 687e626 rebuilt and signed off 1.0 and then stopped
+in the ECO stage's last routing check, on four markers of the router's
+checker inside one M5 wire that a check of the box around them does not
+report. With that check counting only markers that the local check reports
+again (7368c13), the ECO stage on the same clean build stopped again, on an
+M2 corner-spacing marker that the router left between a rerouted net and a
+kept wire (the run record "Closing run from a clean checkout of 687e626").
+Until the routing loop converges and that run passes, the figures below
+stand for the scripts of commit b837f89 on the earlier 1.0 build, whose 1.0
+figures equal those of the clean build.
 
 ECO figures
 ~~~~~~~~~~~
@@ -72,11 +79,15 @@ Known weaknesses of 1.1
   cones and was rerouted. The ECO's extra hold margin of 10 ps covers only
   the new and changed registers and the next flop on the scan chain.
 - The ECO stage routes with every kept wire FIXED. The router does not check
-  its own wires against FIXED ones, so the stage checks the whole die with
-  the router's checker afterwards and counts only markers that the released
-  database lacks. On the released database that checker reports 27 markers
-  that sign-off does not, and a real fault at one of those places would go
-  unseen until sign-off.
+  its own wires against FIXED ones in full (it left a via on a kept wire and
+  corner spacing to kept wires unreported), so the stage checks the whole die
+  with the router's checker afterwards and counts only markers that the
+  released database lacks and that a check of the 6 um box around them
+  reports again. On the released database that checker reports 27 markers
+  that sign-off does not, and a real fault at one of those places, or one
+  that only the whole-die check reports, would go unseen until sign-off.
+- The routing loop of the ECO stage (two routing sessions with one check
+  between) did not converge on the clean 1.0 build of 687e626 in two runs.
 - The ECO took 58 minutes, 49 of them in two routing sessions, because each
   session makes one pass over the whole die, and make runs the routing
   session up to four times.
@@ -118,18 +129,24 @@ Status
 ~~~~~~
 
 Release 1.0 is signed off. Its figures come from one run of ``make signoff``
-from a clean checkout of commit f9a8241. The sign-off command gave
-``SIGNOFF PASS`` with 27 checks passed and lock, frozen, antenna, rebuilt,
-levels, faults and record not applicable, and every one of the project's own
-checks passed, each of them also failing as it should on its planted fault.
-``signoff/pending`` is empty, and ``signoff run signoff/limonite_map.toml
---release`` on the same database gave ``SIGNOFF PASS`` with 28 checks passed
-(record included). Both runs were made in a clean clone beside the
-repository, where the lock check had nothing to compare and was not
-applicable. ``signoff lock`` in the repository passed.
+from a clean checkout of commit 687e626 with an empty build folder, which
+rebuilt every 1.0 stage and then stopped in the 1.1 ECO stage's last routing
+check (the run record "Closing run from a clean checkout of 687e626"). The
+seven 1.0 sign-off steps of ``make signoff`` then ran on that build at the
+same commit. The sign-off command gave ``SIGNOFF PASS`` with 27 checks passed
+and lock, frozen, antenna, rebuilt, levels, faults and record not applicable,
+and every one of the project's own checks passed, each of them also failing
+as it should on its planted fault. ``signoff/pending`` is empty.
+``signoff run signoff/limonite_map.toml --release`` on the same database
+gave ``SIGNOFF PASS`` with 28 checks passed, the record among them.
+The clone stood away from the repository, where the lock
+check had nothing to compare and was not applicable; ``signoff run
+signoff/limonite_map.toml --only lock`` in the repository passed. Every figure
+equals that of the earlier closing run, built at 2e84a63 and finished at
+f9a8241, to the last digit that the sign-off command reports.
 
 ===================================  ==========================  ===========================
-figure                               limit                       commit f9a8241
+figure                               limit                       clean build at 687e626
 ===================================  ==========================  ===========================
 setup slack, functional, SS          0 or more at 1.176 ns       +45.7 ps
 hold slack, functional, SS / FF      0 or more                   +24.2 / +7.3 ps
@@ -205,31 +222,32 @@ command and then the project's own checks with their planted faults. It
 prints ``N passed, M failed`` at the end and fails if any step failed. A
 ``build`` link to a larger disk may be made before the first run.
 
-Detailed routing takes most of the time and memory: 116 minutes with 12
-threads and a peak of 24.1 GB in the closing run, part of it with other runs
-beside it. Run nothing heavy beside it. The stage times of the closing run,
-from ``reports/stage_times.txt``:
+Detailed routing takes most of the time and memory: 108 minutes with 12
+threads and up to 24.0 GB in the clean run. The largest process of that run,
+in the 1.1 ECO's first routing session, held 25.3 GB. Run nothing heavy
+beside it. The stage times of the clean run at 687e626, from
+``reports/stage_times.txt``:
 
 ========================  ============
-stage                     commit f9a8241
+stage                     seconds
 ========================  ============
-synthesis                 67 s
-floorplan                 6 s
-power grid                27 s
-global placement          128 s
-placement                 45 s
-clock tree                109 s
-global routing            427 s
-detailed routing          6,974 s
-ECO round                 48 s (nothing to repair)
-finish                    166 s
-views                     224 s
-sign-off steps            1,551 s
+synthesis                 64
+floorplan                 6
+power grid                27
+global placement          75
+placement                 38
+clock tree                88
+global routing            315
+detailed routing          6,462
+ECO round                 43 (nothing to repair)
+finish                    150
+views                     203
+sign-off steps            1,262
 ========================  ============
 
 The sign-off steps are the sign-off command and the project's own checks
-with their planted faults. From synthesis to the views the flow took about
-2 hours 15 minutes, and 2 hours 43 minutes with the sign-off steps.
+with their planted faults. From synthesis to the views the flow took 2 hours
+5 minutes, and 2 hours 26 minutes with the 1.0 sign-off steps.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

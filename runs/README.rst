@@ -151,3 +151,33 @@ table.
      - 0 / 0
      - 58,913, 58.0%
      - ``08_release_1_1.rst``
+   * - ``make signoff`` from a clean checkout, every 1.0 stage rebuilt
+     - 687e626
+     - 1.0 stages to the views, then stopped in the 1.1 ECO's last routing check (4 markers inside one M5 wire)
+     - +45.7 (1.0)
+     - 0
+     - +7.3 (FF, 1.0)
+     - 0
+     - 0 / 0
+     - 58,733, 57.9%
+     - ``09_closing_run.rst``
+   * - the 1.0 sign-off steps of ``make signoff`` on that build, then ``--release``
+     - 687e626
+     - sign-off (PASS, 27 checks; 28 with ``--release``) and every own check, 7 of 7 steps
+     - +45.7
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 / 0
+     - 58,733, 57.9%
+     - ``09_closing_run.rst``
+   * - release 1.1 on that build, last check counting only locally confirmed markers
+     - 7368c13
+     - ECO, then stopped in its last routing check (one confirmed M2 corner-spacing marker)
+     -
+     -
+     -
+     - 0
+     - 0 / 1 marker of the router's checker
+     - 58,913
+     - ``09_closing_run.rst``

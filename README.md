@@ -12,24 +12,27 @@ This README describes releases 1.0 and 1.1. Release 1.1 adds the
 database, whose layout it keeps (`doc/release.rst`).
 
 Release 1.0 is signed off. Its figures come from one run of `make signoff`
-from a clean checkout, which built every stage at commit 2e84a63 through
-detailed routing and finished at f9a8241 with `SIGNOFF PASS` and every one
-of the project's own checks and their planted-fault runs passing
-(`runs/07_closure.rst`). The commits between changed no input of the stages
-before the ECO round. `make signoff` at commit 5ec0c38, the last that changed
-the 1.0 flow, then reran the ECO stage and every sign-off step on the same
-build and passed again.
+from a clean checkout of commit 687e626 with an empty build folder
+(`runs/09_closing_run.rst`). It rebuilt every 1.0 stage from RTL to the views
+in 2 hours 5 minutes and then stopped in the 1.1 ECO stage's last routing
+check. The seven 1.0 sign-off steps of `make signoff` then ran on that build
+at the same commit: `SIGNOFF PASS` with 27 checks passed (lock not
+applicable away from the repository, where `--only lock` passed), and every
+own check and planted-fault run passed, 7 of 7. Every figure equals that of
+the earlier closing run (built at 2e84a63, finished at f9a8241) to the last
+digit reported.
 
 Release 1.1 passes sign-off (`SIGNOFF PASS` with
 `signoff/limonite_map-1.1.toml`) and the project's own checks on the database
-that its ECO stage made from that 1.0 build, with the scripts of commit
-b837f89 (`runs/08_release_1_1.rst`). Its figures are from that run. Then
-`make signoff` at commit 79df271 on the same build, where no stage was out of
-date, ran both sign-off configurations and every own check with their
-planted faults: `SIGNOFF PASS` for 1.0 (29 checks) and for 1.1 (30 checks),
-9 steps passed, 0 failed, in 36 minutes. One `make signoff` from a clean
-checkout of one commit, which rebuilds and signs off both releases, has not
-been run yet.
+that its ECO stage made at commit b837f89 from the earlier 1.0 build
+(`runs/08_release_1_1.rst`); its figures are from that run. On the clean
+1.0 build of 687e626, the ECO stage stopped in its last routing check twice:
+at 687e626 on four markers inside one M5 wire, which a local check does not
+report (commit 7368c13 makes the last check count only markers that a check
+of the 6 um box around them reports again), and at 7368c13 on one confirmed
+M2 corner-spacing marker between a rerouted net and a kept wire. So 1.1 has
+not been rebuilt from a clean checkout, and the ECO stage's routing loop does
+not converge reliably (`runs/09_closing_run.rst`).
 
 ![routed limonite_map](runs/limonite_map.route.png)
 
@@ -39,7 +42,7 @@ Figures come from the sign-off command and the project's checks in that run,
 unless the row says otherwise. Figures that touch an SRAM rest on the
 fakeram's typical-only Liberty and are estimates.
 
-| target | limit | measured, commit f9a8241 |
+| target | limit | measured, clean build at 687e626 |
 |---|---|---|
 | clock, SS 0.63 V 100 C | 1.176 ns (850 MHz) | setup slack +45.7 ps at SS, +182.4 at TT, +246.3 at FF, TNS 0 |
 | setup uncertainty, OCV | 35 ps, 5% derates | applied in every mode and corner |
@@ -77,19 +80,21 @@ Release 1.1 changes these figures, from its sign-off run on the 1.0 build
 
 ## Status
 
-Release 1.0 is signed off. The closing run rebuilt every stage from RTL to
-GDS and ran every check in 2 hours 43 minutes. Detailed routing took 116
-minutes with 12 threads and other runs beside it for part of that time
-(24 GB at its peak). The ECO stage found nothing to repair, since hold at FF
-was +7.3 ps after extraction, and the sign-off command gave `SIGNOFF PASS`
-with 27 checks passed. The project's own checks passed: the floorplan and
-scan targets, the scan flush of all eight chains, the four-state reset
+Release 1.0 is signed off. The clean run at 687e626 rebuilt every stage
+from RTL to the views in 2 hours 5 minutes, 108 of them in detailed routing
+with 12 threads, and its largest process held 25.3 GB. The ECO round found
+nothing to repair, since hold at FF was +7.3 ps after extraction. The 1.0
+sign-off steps then took 21 minutes: the sign-off command gave `SIGNOFF PASS`
+with 27 checks passed, and the project's own checks passed (the floorplan
+and scan targets, the scan flush of all eight chains, the four-state reset
 check, the layout targets, the register file, the clock-tree slew, and the
-read-back of every hand-off view. Each of their planted-fault runs failed as
-it should. `signoff run --release` on the same database gave `SIGNOFF PASS`
-with 28 checks passed. RTL is frozen at commit bb55d70.
+read-back of every hand-off view), each of their planted-fault runs failing
+as it should. `signoff run --release` on the same database gave `SIGNOFF PASS` with 28
+checks passed. RTL is frozen at commit bb55d70.
 
-Release 1.1 passes sign-off on its ECO database. The ECO stage found the 18
+Release 1.1 passes sign-off on the ECO database made at b837f89 from the
+earlier 1.0 build; it has not been rebuilt from a clean checkout (Open,
+below). The ECO stage found the 18
 changed and 17 new registers by proof on generic netlists of both RTLs,
 copied their cones from the patched synthesis into the routed 1.0 database,
 removed 79 gates left without a load, put the 16 new flops on scan chain 1
@@ -112,11 +117,13 @@ checks, CI (`make ci`, both configurations), and the integration notes
 
 Open:
 
-- One `make signoff` from a clean checkout of one commit, rebuilding 1.0,
-  signing it off, making 1.1 and signing that off. The 1.0 figures come from
-  a run that built the stages before the ECO round at 2e84a63 and finished at
-  f9a8241, and the 1.1 figures from its ECO stages run on that build. It needs
-  about four hours.
+- Release 1.1 from a clean checkout: the ECO stage's routing loop must
+  converge on the clean 1.0 build. The router leaves corner spacing to FIXED
+  kept wires unreported, and the last check stopped both runs on the clean
+  build. Then one
+  `make signoff` from a clean checkout of one commit must rebuild 1.0, sign it
+  off, make 1.1 and sign that off. The 1.0 part of such a run passed at
+  687e626.
 
 Known weaknesses:
 
@@ -127,12 +134,15 @@ Known weaknesses:
   all mutants and 70% of control-logic mutants, exactly at that bar, in both
   releases. The clock-gate bench that kills the last seven reaches inside the
   design, so it runs only as an extra bench.
-- An ECO round costs about 20 minutes of detailed routing for any patch,
-  since the router's first pass covers the whole die, and the 1.1 ECO needed
-  two such sessions. The kept wires of a database that went through a round
-  stay FIXED, and the router does not check its own wires against them, so
-  the 1.1 ECO checks the whole die with the router's checker afterwards and
-  counts only markers that the released database lacks.
+- An ECO round costs about 20 to 30 minutes of detailed routing for any
+  patch, since the router's first pass covers the whole die, and the 1.1 ECO
+  needs two such sessions. The kept wires of a database that went through a
+  round stay FIXED, and the router does not check its own wires against them
+  in full, so the 1.1 ECO checks the whole die with the router's checker
+  afterwards and counts only markers that the released database lacks and
+  that a check of the 6 um box around them reports again. That local check
+  left out a 3 nm M3 minimum-width marker on `net2652` in both clean-build
+  runs, whose nature was not determined.
 - `rst_n` fans out unregistered over the die and gives the worst setup path.
 - The timing models hold no scan timing, since they are written in the
   functional mode. Time scan shift flat.
@@ -151,10 +161,10 @@ flow through global placement, the sign-off command's early checks on the
 placed database and the floorplan check. CI took 7 minutes from a
 clean clone. `make signoff` rebuilds every stage of both releases from RTL to
 GDS and runs both sign-off configurations and the project's own checks. For
-1.0 alone it took 2 hours 43 minutes on this machine, 116 minutes of it in
-detailed routing, which needs 24 GB of memory with 12 threads, so run nothing
-heavy beside it. The 1.1 stages add about 70 minutes (58 of them the ECO
-stage) and the 1.1 sign-off about 15.
+1.0 alone it took 2 hours 26 minutes on this machine at 687e626, 108 minutes
+of it in detailed routing, which needs 24 GB of memory with 12 threads (the
+1.1 ECO's routing session 25.3 GB), so run nothing heavy beside it. The 1.1
+stages add about 60 to 70 minutes and the 1.1 sign-off about 15.
 `build/` may be a link to a larger disk.
 
 | target | what it does |
