@@ -94,8 +94,10 @@ depends on the box and grid that it checks, and the router reported no
 violation in either session. ``signoff run
 signoff/limonite_map-1.1.toml`` on that scratch database, after ``finish.tcl``,
 gave ``SIGNOFF PASS`` with 29 checks passed, ``drc``, ``routing``, ``lvs`` and
-``frozen`` among them. It was not determined whether the sign-off DRC's
-windows covered that place.
+``frozen`` among them, with setup +48.1 ps at SS and hold +6.2 ps at FF as
+at b837f89. That database was made by hand outside ``make`` and is no
+release. It was not determined whether the sign-off DRC's windows covered
+that place.
 
 Change
 ------
