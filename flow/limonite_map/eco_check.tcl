@@ -124,6 +124,11 @@ if {$released} {
   exit
 }
 set report [open $build_dir/reports/eco.rpt a]
+if {!$final && [file exists $build_dir/eco_check_clean]} {
+  note $report "eco check: an earlier check of this stage found no confirmed marker"
+  close $report
+  exit
+}
 read_db $build_dir/eco.odb
 set block [ord::get_db_block]
 check_die $patched_markers
@@ -144,8 +149,10 @@ foreach marker $new {
 }
 note $report "eco check: [llength $confirmed] of [llength $new] confirmed by a check of the 6 um box around them"
 
-# Before the last session, take up every net that a new marker names, confirmed or not, and route them again.
-# The last check stops on any confirmed marker.
+# The checks between the routing sessions and the last check. A check between sessions that finds no confirmed
+# marker ends the rounds: the checks after it, and the sessions, which route only a patch that a check wrote,
+# have nothing to do. The last check stops on any confirmed marker.
+set clean_flag $build_dir/eco_check_clean
 if {$final} {
   close $report
   if {[llength $confirmed]} {
@@ -153,11 +160,22 @@ if {$final} {
   }
   exit
 }
-if {![llength $new]} {
+if {![llength $confirmed]} {
+  note $report "eco check: no confirmed marker, so no more routing sessions"
+  close [open $clean_flag w]
   close $report
   exit
 }
+
+# Otherwise take up every net that a new marker names, confirmed or not, and every kept signal net with a wire
+# on the marker's layer within a halo around it. The router does not see corner spacing or an end of line
+# against a FIXED wire: taken up only by its own name, net2652 was rerouted beside the next wire of the same
+# row of register-file nets, u_branch_rf.entry[1207] after entry[1167], and failed there again.
+set marker_halo_um 0.25
+set dbu [$block getDbUnitsPerMicron]
 set taken {}
+set channel [open $build_dir/eco_markers.txt w]
+set index 0
 foreach marker $new {
   foreach {- name} [regexp -all -inline {net:(\S+)} $marker] {
     set net [$block findNet $name]
@@ -165,6 +183,40 @@ foreach marker $new {
       dict set taken $name $net
     }
   }
+  if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $marker - \
+      x0 y0 x1 y1 layer]} {
+    error "eco check: cannot read the box and layer of the marker $marker"
+  }
+  if {[regexp {^M(\d+)$} $layer - level]} {
+    set layers [list M$level]
+  } elseif {[regexp {^V(\d+)$} $layer - level]} {
+    set layers [list M$level M[expr {$level + 1}]]
+  } else {
+    error "eco check: the marker $marker lies on $layer, which is no metal or via layer"
+  }
+  puts $channel "marker[incr index] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}]\
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] $layers"
+}
+close $channel
+write_def $build_dir/eco_halo.def
+puts [exec python3 flow/limonite_map/eco_overlaps.py --def $build_dir/eco_halo.def \
+  --cells $build_dir/eco_markers.txt --margin [expr {round($marker_halo_um * $dbu)}] \
+  --output $build_dir/eco_halo.txt]
+file delete $build_dir/eco_halo.def
+set channel [open $build_dir/eco_halo.txt]
+set halo [split [string trim [read $channel]] "\n"]
+close $channel
+set near 0
+foreach name $halo {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco check: the halo search named $name, which is no net"
+  }
+  if {[dict exists $taken $name] || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  dict set taken $name $net
+  incr near
 }
 dict for {name net} $taken {
   odb::dbWire_destroy [$net getWire]
@@ -173,5 +225,6 @@ set channel [open $build_dir/eco_nets.txt a]
 puts $channel [join [dict keys $taken] "\n"]
 close $channel
 write_fixed_def $build_dir/eco_patched.def $build_dir/eco_fixed.def
-note $report "eco check: taking up [dict size $taken] nets for another routing session: [join [dict keys $taken] {, }]"
+note $report "eco check: taking up [dict size $taken] nets for another routing session, $near of them other signal nets with a wire\
+  within $marker_halo_um um of a marker: [join [dict keys $taken] {, }]"
 close $report

@@ -23,7 +23,7 @@ set_dont_use $dont_use
 file mkdir $build_dir/reports
 set report [open $build_dir/reports/eco.rpt w]
 file delete -force $build_dir/eco_fixed.def $build_dir/eco_patched.def $build_dir/eco.guide $build_dir/eco_nets.txt \
-  $build_dir/eco_second_round
+  $build_dir/eco_second_round $build_dir/eco_check_clean
 set block [ord::get_db_block]
 set db [ord::get_db]
 note $report "eco: released database $released_db"

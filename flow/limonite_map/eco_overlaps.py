@@ -41,7 +41,9 @@ def segments(route, layers):
 def main():
     parser = argparse.ArgumentParser(description="List the routed nets whose wires cross given cells")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--cells", required=True, help="one cell a line: name xmin ymin xmax ymax in database units")
+    parser.add_argument("--cells", required=True,
+                        help="one cell or box a line: name xmin ymin xmax ymax in database units, then optionally the "
+                        "layers to test for that box alone")
     parser.add_argument("--layers", nargs="+", default=["M1", "M2"])
     parser.add_argument("--margin", type=int, default=50, help="database units added around each cell")
     parser.add_argument("--output", required=True, help="the crossing nets, one a line")
@@ -49,9 +51,12 @@ def main():
 
     cells = []
     for line in open(args.cells):
-        name, *box = line.split()
-        xmin, ymin, xmax, ymax = map(int, box)
-        cells.append((name, xmin - args.margin, ymin - args.margin, xmax + args.margin, ymax + args.margin))
+        name, *fields = line.split()
+        if len(fields) < 4:
+            sys.exit(f"overlaps: cannot read the line {line.strip()!r} of {args.cells}")
+        xmin, ymin, xmax, ymax = map(int, fields[:4])
+        layers = frozenset(fields[4:]) or frozenset(args.layers)
+        cells.append((name, xmin - args.margin, ymin - args.margin, xmax + args.margin, ymax + args.margin, layers))
     if not cells:
         sys.exit("overlaps: no cells given")
 
@@ -69,13 +74,17 @@ def main():
         if not found:
             continue
         routed += 1
-        for xmin, ymin, xmax, ymax in segments(found.group(1).split(" + ")[0], set(args.layers)):
-            if any(xmin <= cx2 and xmax >= cx1 and ymin <= cy2 and ymax >= cy1 for _, cx1, cy1, cx2, cy2 in cells):
+        route = found.group(1).split(" + ")[0]
+        for layers in {cell[5] for cell in cells}:
+            boxes = segments(route, layers)
+            if any(xmin <= cx2 and xmax >= cx1 and ymin <= cy2 and ymax >= cy1
+                   for xmin, ymin, xmax, ymax in boxes
+                   for _, cx1, cy1, cx2, cy2, cell_layers in cells if cell_layers == layers):
                 crossing.add(name)
                 break
     with open(args.output, "w") as output:
         output.writelines(f"{name}\n" for name in sorted(crossing))
-    print(f"overlaps: {routed} routed nets read, {len(crossing)} cross the {len(cells)} cells on {', '.join(args.layers)}")
+    print(f"overlaps: {routed} routed nets read, {len(crossing)} cross the {len(cells)} cells on {', '.join(sorted(set().union(*(cell[5] for cell in cells))))}")
 
 
 if __name__ == "__main__":
