@@ -632,11 +632,23 @@ M5 inside the new net ``eco_net_138``'s own continuous M5 wire (from 6.032 to
 The router reported none, rerouting the net gave the same wire and the same
 markers, and the last check stopped the run. A check of the same database in
 a box of 6 um around them on the same grid reports none. So every new marker
-is now checked again in a box that reaches 3 um beyond it. Before the last
-routing session the nets of every new marker are still taken up, confirmed
-or not, and the last check stops only on a marker that the local check
-reports again with the same type and box. A fault between two shapes lies
-inside that box with both of them. ``make
+is now checked again in a box that reaches 3 um beyond it. The last check
+stops only on a marker that the local check reports again with the same type
+and box. A fault between two shapes lies inside that box with both of them.
+
+With one round of check and routing, the run at 7368c13 on the same build
+still stopped: the check took up ``net2652`` for a corner-spacing marker
+against the kept register-file net ``u_branch_rf.entry[1167]`` on M2, and the
+router put ``net2652`` back beside the next wire of the same row,
+``entry[1207]``, 0.09 um further on, and reported nothing. The router does
+not see corner spacing against a FIXED wire. From b590c83 the stage runs up
+to three rounds, each a check and a routing session, before the last check.
+A check between sessions that confirms no marker ends the rounds; otherwise it
+takes up the nets of every new marker, confirmed or not, and every other
+signal net with a wire on the marker's layer (both metals of a via layer)
+within 0.25 um of the marker, so that the router routes the neighbours that
+it would otherwise miss as its own. On the planted-short copy below, this
+took up 21 nets for the 19 markers, 15 of them neighbours. ``make
 eco-check-route-fails`` moves the first new ``FRAME_COUNT`` flop two sites
 over its wires in a copy of the ECO database: the local check confirmed 20
 of 24 new markers there, shorts on M1, M2 and V1 among them, and the last

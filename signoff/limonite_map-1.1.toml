@@ -127,8 +127,10 @@ figure = "cells_moved"
 max = 0
 
 # Rerouted: the 572 nets that the stage takes up (on new cells, on pins that the patch moves or frees, and
-# kept wires over new cells), the output nets of the 79 removed gates, and a few that the routing checks
-# take up again
+# kept wires over new cells), the output nets of the 79 removed gates, and those that the routing checks take
+# up again: up to three rounds, each with the nets of the new markers and every other signal net with a wire
+# within 0.25 um of a confirmed one. The checks so far confirmed at most two markers a round, and a marker
+# in the densest M2 has about ten nets within that halo: 3 x 2 x (2 + 10) = 72, and a little over.
 [[goal]]
 figure = "nets_rerouted"
-max = 660
+max = 740

@@ -167,8 +167,8 @@ if {![llength $confirmed]} {
   exit
 }
 
-# Otherwise take up every net that a new marker names, confirmed or not, and every kept signal net with a wire
-# on the marker's layer within a halo around it. The router does not see corner spacing or an end of line
+# Otherwise take up every net that a new marker names, confirmed or not, and every other signal net with a wire
+# on a confirmed marker's layer within a halo around it. The router does not see corner spacing or an end of line
 # against a FIXED wire: taken up only by its own name, net2652 was rerouted beside the next wire of the same
 # row of register-file nets, u_branch_rf.entry[1207] after entry[1167], and failed there again.
 set marker_halo_um 0.25
@@ -183,6 +183,7 @@ foreach marker $new {
       dict set taken $name $net
     }
   }
+  if {$marker ni $confirmed} continue
   if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $marker - \
       x0 y0 x1 y1 layer]} {
     error "eco check: cannot read the box and layer of the marker $marker"
@@ -226,5 +227,5 @@ puts $channel [join [dict keys $taken] "\n"]
 close $channel
 write_fixed_def $build_dir/eco_patched.def $build_dir/eco_fixed.def
 note $report "eco check: taking up [dict size $taken] nets for another routing session, $near of them other signal nets with a wire\
-  within $marker_halo_um um of a marker: [join [dict keys $taken] {, }]"
+  within $marker_halo_um um of a confirmed marker: [join [dict keys $taken] {, }]"
 close $report
