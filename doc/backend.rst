@@ -645,19 +645,22 @@ not see corner spacing against a FIXED wire. From b590c83 the stage runs up
 to three rounds, each a check and a routing session, before the last check.
 A check between sessions that confirms no marker ends the rounds; otherwise it
 takes up the nets of every new marker, confirmed or not, and every other
-signal net with a wire on the marker's layer (both metals of a via layer)
-within 0.25 um of the marker, so that the router routes the neighbours that
-it would otherwise miss as its own. On the planted-short copy below, this
-took up 21 nets for the 19 markers, 15 of them neighbours. ``make
+signal net with a wire on a confirmed marker's layer (both metals of a via
+layer) within 0.25 um of it, so that the router routes as its own the
+neighbours that it would otherwise miss. Run by hand on a planted-short copy
+of the b837f89 ECO database, as below, such a check confirmed 19 markers and
+took up 21 nets, 15 of them neighbours. ``make
 eco-check-route-fails`` moves the first new ``FRAME_COUNT`` flop two sites
 over its wires in a copy of the ECO database: the local check confirmed 20
 of 24 new markers there, shorts on M1, M2 and V1 among them, and the last
 check failed.
 
-On the 1.0 closing build the stage added 259 cells (the 255 cells of the
-cones and 4 hold buffers), removed 79, moved and resized none, rerouted 572
-nets and then 2 more for the check's markers, and took 58 minutes, 49 of
-them in two routing sessions (``runs/08_release_1_1.rst``).
+In the closing run from a clean checkout of 336a896 the stage added 259
+cells (the 255 cells of the cones and 4 hold buffers), removed 79, moved and
+resized none, rerouted 572 nets in one routing session (0 violations after
+four repair passes), and took 40 minutes, 35 of them in that session. Its
+first check round confirmed no marker, so no further session ran
+(``runs/10_closing_run.rst``).
 
 The sign-off configuration ``signoff/limonite_map-1.1.toml`` includes the
 same limits, names the copy's RTL and testbench, and compares the layout with

@@ -17,13 +17,15 @@ The macro is signed off as release 1.0. The figures come from the routed
 database of the closing run of ``make signoff`` at commit f9a8241, which the
 run record "Closure: hold at the SRAM inputs and a local ECO round"
 describes. On that database the sign-off command gave ``SIGNOFF PASS`` and
-the project's own checks passed. A few figures were measured on the earlier
+the project's own checks passed. The runs of ``make signoff`` from clean
+checkouts of 687e626 and 336a896 gave the same sign-off figures to the last
+digit reported. A few figures were measured on the earlier
 database of commit 32a20dd and not again, and their source says so.
 
 Release 1.1 adds the ``FRAME_COUNT`` register by an ECO that keeps the
 layout, ports, pins and outline of 1.0. Its timing differs from 1.0 by a few
-ps at most: setup at SS +48.1 ps, hold at FF +6.2 ps (run record "Release
-1.1: FRAME_COUNT as a functional ECO"). Its views have the names of those of
+ps at most: setup at SS +51.9 ps, hold at FF +6.6 ps (run record "Closing
+run from a clean checkout of 336a896"). Its views have the names of those of
 1.0 and come from ``make eco-views`` in ``build/limonite_map-1.1/views``.
 The other figures of this guide are those of 1.0, and the scan section gives
 the chain lengths of both.

@@ -22,27 +22,17 @@ the table of where requests meet.
 Status
 ~~~~~~
 
-Release 1.1 passes sign-off on the database that the ECO made from the 1.0
-closing build: ``signoff run signoff/limonite_map-1.1.toml`` gave
-``SIGNOFF PASS``, and every one of the project's own checks on the ECO
-layout passed (``runs/08_release_1_1.rst``). ``signoff/pending`` is empty.
-A run with ``--record`` wrote the 1.1 row of ``runs/signoff.csv``, and
-``signoff run signoff/limonite_map-1.1.toml --release`` on the same database
-then gave ``SIGNOFF PASS`` with 30 checks passed, the record among them.
-``make signoff`` at commit 79df271 on the same build, with no stage out of
-date, passed every sign-off step of both releases (9 passed, 0 failed).
-
-1.1 is not yet the result of one ``make signoff`` from a clean checkout of
-one commit. Such a run at 687e626 rebuilt and signed off 1.0 and then stopped
-in the ECO stage's last routing check, on four markers of the router's
-checker inside one M5 wire that a check of the box around them does not
-report. With that check counting only markers that the local check reports
-again (7368c13), the ECO stage on the same clean build stopped again, on an
-M2 corner-spacing marker that the router left between a rerouted net and a
-kept wire (the run record "Closing run from a clean checkout of 687e626").
-Until the routing loop converges and that run passes, the figures below
-stand for the scripts of commit b837f89 on the earlier 1.0 build, whose 1.0
-figures equal those of the clean build.
+Release 1.1 is signed off. One ``make signoff`` from a clean checkout of
+commit 336a896 with an empty build folder rebuilt and signed off 1.0, made
+1.1 by its ECO on the routed 1.0 database, signed it off with
+``signoff/limonite_map-1.1.toml`` (``SIGNOFF PASS``, 30 checks passed, lock
+and record among them) and ran every one of the project's own checks of both
+releases with their planted faults, 9 steps passed and none failed, in 3
+hours 35 minutes (the run record "Closing run from a clean checkout of
+336a896"). ``signoff run signoff/limonite_map-1.1.toml --release`` at the
+same commit on that database gave ``SIGNOFF PASS`` with 30 checks passed and
+release true. ``signoff/pending`` is empty. The figures below come from that
+run.
 
 ECO figures
 ~~~~~~~~~~~
@@ -53,16 +43,21 @@ figure                            limit or goal                1.1
 registers changed, added          as the patch needs           18 changed, 17 new
 cells added, removed, resized     at most 289, 151, none       259, 79, 0
 start cells moved                 none                         0
-nets rerouted                     at most 660                  623
-router and check markers          none                         0
-ECO stage                                                      58 min, 49 of it routing
-setup slack, functional SS        0 or more at 1.176 ns        +48.1 ps (1.0: +45.7)
-hold slack, functional SS / FF    0 or more                    +24.2 / +6.2 ps (1.0: +7.3)
-hold slack, shift SS / FF         0 or more                    +21.2 / +6.2 ps
+nets rerouted                     at most 740                  622
+router and check markers          none                         0, 0 confirmed
+ECO stage                                                      40 min, 35 of it routing
+setup slack, functional SS        0 or more at 1.176 ns        +51.9 ps (1.0: +45.7)
+hold slack, functional SS / FF    0 or more                    +24.2 / +6.6 ps (1.0: +7.3)
+hold slack, shift SS / FF         0 or more                    +24.2 / +6.6 ps
 static drop, worst rail           at most 3%                   1.30%
 power on the workload                                          59.8 mW
 scan chains                       full scan                    8, chain 1 of 716 flops
 ================================  ===========================  ==========================
+
+The bound on rerouted nets is what the patch needs: the 572 nets that the
+stage takes up, the output nets of the 79 removed gates, and up to about 70
+that the routing-check rounds may take up (``signoff/limonite_map-1.1.toml``
+gives the count). The closing run needed no check round.
 
 Sign-off's ``[frozen]`` check compares the layout with the released routed
 database: ports, pins, pin order and outline are kept, no start cell moved,
@@ -73,7 +68,7 @@ by register, and ``rtl`` compared it with the patched RTL.
 Known weaknesses of 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- Hold at FF is +6.2 ps, 1.1 ps less than in 1.0, on
+- Hold at FF is +6.6 ps, 0.7 ps less than in 1.0, on
   ``u_input.data_q[15]`` to ``u_config.frame_length_q[15]``. That register
   did not change, but the net from ``data_q[15]`` now also feeds the new
   cones and was rerouted. The ECO's extra hold margin of 10 ps covers only
@@ -85,17 +80,23 @@ Known weaknesses of 1.1
   released database lacks and that a check of the 6 um box around them
   reports again. On the released database that checker reports 27 markers
   that sign-off does not, and a real fault at one of those places, or one
-  that only the whole-die check reports, would go unseen until sign-off.
-- The routing loop of the ECO stage (two routing sessions with one check
-  between) did not converge on the clean 1.0 build of 687e626 in two runs.
-- The ECO took 58 minutes, 49 of them in two routing sessions, because each
-  session makes one pass over the whole die, and make runs the routing
-  session up to four times.
+  that only the whole-die check reports, would go unseen until sign-off. Two
+  unconfirmed markers stay in the signed-off database, at one router patch
+  of ``net2652`` on M3, where sign-off's drc and routing checks passed.
+- The routing sessions are not repeatable. Before commit b590c83 two runs
+  on the same clean 1.0 build stopped in the last check; the closing run's
+  first session left no confirmed marker. The check rounds of b590c83, which
+  take up the neighbours of a confirmed marker for up to three more
+  sessions, have been run only by hand as one check on a planted fault, so
+  their convergence on a real marker is not shown.
+- The ECO took 40 minutes, 35 of them in one routing session, because each
+  session makes one pass over the whole die; each check round that is needed
+  adds about 25 minutes.
 - The mutant scores of the main bench on the patched RTL are 96.7% and 70%,
   as in 1.0, exactly at the control-logic bar.
 - The ``rst_n`` fan-out still gives the worst setup path, and the new clock
-  gate adds one more enable on it, with +108.1 ps at SS against +48.1 ps at
-  the worst register-file gate.
+  gate adds one more enable on it, with +115.9 ps at SS against +51.9 ps at
+  the worst register-file gate (``DROP_COUNT``'s gate +101.2 ps).
 
 Rebuilding 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -128,25 +129,20 @@ power, clock, time and test it.
 Status
 ~~~~~~
 
-Release 1.0 is signed off. Its figures come from one run of ``make signoff``
-from a clean checkout of commit 687e626 with an empty build folder, which
-rebuilt every 1.0 stage and then stopped in the 1.1 ECO stage's last routing
-check (the run record "Closing run from a clean checkout of 687e626"). The
-seven 1.0 sign-off steps of ``make signoff`` then ran on that build at the
-same commit. The sign-off command gave ``SIGNOFF PASS`` with 27 checks passed
-and lock, frozen, antenna, rebuilt, levels, faults and record not applicable,
-and every one of the project's own checks passed, each of them also failing
-as it should on its planted fault. ``signoff/pending`` is empty.
-``signoff run signoff/limonite_map.toml --release`` on the same database
-gave ``SIGNOFF PASS`` with 28 checks passed, the record among them.
-The clone stood away from the repository, where the lock
-check had nothing to compare and was not applicable; ``signoff run
-signoff/limonite_map.toml --only lock`` in the repository passed. Every figure
-equals that of the earlier closing run, built at 2e84a63 and finished at
-f9a8241, to the last digit that the sign-off command reports.
+Release 1.0 is signed off. Its figures come from the same run of ``make
+signoff`` from a clean checkout of commit 336a896, which rebuilt every 1.0
+stage from RTL to the views in 2 hours 4 minutes. The sign-off command gave
+``SIGNOFF PASS`` with 29 checks passed, lock and record among them, and
+frozen, antenna, rebuilt, levels and faults not applicable, and every one of
+the project's own checks passed, each of them also failing as it should on
+its planted fault. ``signoff/pending`` is empty. ``signoff run
+signoff/limonite_map.toml --release`` on the same database gave ``SIGNOFF
+PASS`` with 29 checks passed and release true. Every figure equals those of
+the two earlier closing runs (built at 2e84a63 and finished at f9a8241, and
+at 687e626) to the last digit that the sign-off command reports.
 
 ===================================  ==========================  ===========================
-figure                               limit                       clean build at 687e626
+figure                               limit                       clean run at 336a896
 ===================================  ==========================  ===========================
 setup slack, functional, SS          0 or more at 1.176 ns       +45.7 ps
 hold slack, functional, SS / FF      0 or more                   +24.2 / +7.3 ps
@@ -222,32 +218,33 @@ command and then the project's own checks with their planted faults. It
 prints ``N passed, M failed`` at the end and fails if any step failed. A
 ``build`` link to a larger disk may be made before the first run.
 
-Detailed routing takes most of the time and memory: 108 minutes with 12
-threads and up to 24.0 GB in the clean run. The largest process of that run,
-in the 1.1 ECO's first routing session, held 25.3 GB. Run nothing heavy
-beside it. The stage times of the clean run at 687e626, from
+Detailed routing takes most of the time and memory: 107 minutes with 12
+threads and up to 23.6 GB in the clean run at 336a896. The largest process
+of that run, in the 1.1 ECO's routing session, held 26.5 GB. Run nothing
+heavy beside it. The stage times of that run, from
 ``reports/stage_times.txt``:
 
 ========================  ============
 stage                     seconds
 ========================  ============
-synthesis                 64
+synthesis                 65
 floorplan                 6
 power grid                27
 global placement          75
 placement                 38
-clock tree                88
-global routing            315
-detailed routing          6,462
+clock tree                89
+global routing            307
+detailed routing          6,435
 ECO round                 43 (nothing to repair)
-finish                    150
+finish                    152
 views                     203
-sign-off steps            1,262
+1.1, patch to picture     3,031 (ECO stage 2,413)
+sign-off steps            about 2,445 (the rest)
 ========================  ============
 
-The sign-off steps are the sign-off command and the project's own checks
-with their planted faults. From synthesis to the views the flow took 2 hours
-5 minutes, and 2 hours 26 minutes with the 1.0 sign-off steps.
+The sign-off steps are both sign-off runs and the project's own checks with
+their planted faults. From synthesis to the 1.0 views the flow took 2 hours
+4 minutes, and the whole run 3 hours 35 minutes.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

@@ -181,3 +181,23 @@ table.
      - 0 / 1 marker of the router's checker
      - 58,913
      - ``09_closing_run.rst``
+   * - ``make signoff`` from a clean checkout under ``/work``, 1.0 rebuilt and signed off
+     - 336a896
+     - sign-off (PASS, 29 checks, lock and record among them; 29 with ``--release``)
+     - +45.7
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 / 0
+     - 58,733, 57.9%
+     - ``10_closing_run.rst``
+   * - the same run: release 1.1 by its ECO, signed off, every own check of both releases
+     - 336a896
+     - sign-off (PASS, 30 checks; 30 with ``--release``), 9 of 9 steps passed, 3 h 35 min in all
+     - +51.9
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0 / 0
+     - 58,913, 58.0%
+     - ``10_closing_run.rst``

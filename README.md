@@ -11,28 +11,17 @@ This README describes releases 1.0 and 1.1. Release 1.1 adds the
 `FRAME_COUNT` register (0x06) to 1.0 as a functional ECO on the routed 1.0
 database, whose layout it keeps (`doc/release.rst`).
 
-Release 1.0 is signed off. Its figures come from one run of `make signoff`
-from a clean checkout of commit 687e626 with an empty build folder
-(`runs/09_closing_run.rst`). It rebuilt every 1.0 stage from RTL to the views
-in 2 hours 5 minutes and then stopped in the 1.1 ECO stage's last routing
-check. The seven 1.0 sign-off steps of `make signoff` then ran on that build
-at the same commit: `SIGNOFF PASS` with 27 checks passed (lock not
-applicable away from the repository, where `--only lock` passed), and every
-own check and planted-fault run passed, 7 of 7. Every figure equals that of
-the earlier closing run (built at 2e84a63, finished at f9a8241) to the last
-digit reported.
-
-Release 1.1 passes sign-off (`SIGNOFF PASS` with
-`signoff/limonite_map-1.1.toml`) and the project's own checks on the database
-that its ECO stage made at commit b837f89 from the earlier 1.0 build
-(`runs/08_release_1_1.rst`); its figures are from that run. On the clean
-1.0 build of 687e626, the ECO stage stopped in its last routing check twice:
-at 687e626 on four markers inside one M5 wire, which a local check does not
-report (commit 7368c13 makes the last check count only markers that a check
-of the 6 um box around them reports again), and at 7368c13 on one confirmed
-M2 corner-spacing marker between a rerouted net and a kept wire. So 1.1 has
-not been rebuilt from a clean checkout, and the ECO stage's routing loop does
-not converge reliably (`runs/09_closing_run.rst`).
+Both releases are signed off. Every figure below comes from one run of
+`make signoff` from a clean checkout of commit 336a896 with an empty build
+folder (`runs/10_closing_run.rst`). In 3 hours 35 minutes it rebuilt every
+1.0 stage from RTL to the views, signed 1.0 off (`SIGNOFF PASS`, 29 checks
+passed, lock and record among them), made 1.1 by its ECO on the routed 1.0
+database, signed that off with `signoff/limonite_map-1.1.toml`
+(`SIGNOFF PASS`, 30 passed), and ran every one of the project's own checks of
+both releases with their planted faults (`9 passed, 0 failed`). `signoff run
+--release` then passed on both configurations at the same commit, and
+`signoff/pending` is empty. Every 1.0 figure equals those of the two earlier
+closing runs to the last digit that the sign-off command reports.
 
 ![routed limonite_map](runs/limonite_map.route.png)
 
@@ -42,7 +31,7 @@ Figures come from the sign-off command and the project's checks in that run,
 unless the row says otherwise. Figures that touch an SRAM rest on the
 fakeram's typical-only Liberty and are estimates.
 
-| target | limit | measured, clean build at 687e626 |
+| target | limit | measured, 1.0, clean run at 336a896 |
 |---|---|---|
 | clock, SS 0.63 V 100 C | 1.176 ns (850 MHz) | setup slack +45.7 ps at SS, +182.4 at TT, +246.3 at FF, TNS 0 |
 | setup uncertainty, OCV | 35 ps, 5% derates | applied in every mode and corner |
@@ -65,84 +54,84 @@ fakeram's typical-only Liberty and are estimates.
 | coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% / 99.4%, 100% / 100% with the clock-gate bench (96.7% / 70% by the main bench alone) |
 | power on the workload | none | 59.8 mW |
 
-Release 1.1 changes these figures, from its sign-off run on the 1.0 build
-(scripts of b837f89); every other row holds as for 1.0:
+Release 1.1 changes these figures, from the same run; every other row holds
+as for 1.0:
 
 | target | limit | measured, release 1.1 |
 |---|---|---|
-| clock, SS | 1.176 ns | setup slack +48.1 ps at SS, +183.0 at TT, +248.2 at FF |
-| hold at SS, TT and FF | 0 or more | functional +24.2 / +16.1 / +6.2 ps, shift +21.2 / +16.1 / +6.2 ps |
+| clock, SS | 1.176 ns | setup slack +51.9 ps at SS, +183.6 at TT, +246.9 at FF |
+| hold at SS, TT and FF | 0 or more | functional +24.2 / +16.1 / +6.6 ps, shift +24.2 / +16.1 / +6.6 ps |
 | layout kept | no start cell moved, ports, pins and outline kept | 0 moved, `[frozen]` passed |
-| ECO size | at most 289 cells added, 151 removed, 660 nets rerouted | 259 added (16 flops, a clock gate, 238 gates, 4 hold buffers), 79 removed, 623 rerouted |
+| ECO size | at most 289 cells added, 151 removed, 740 nets rerouted | 259 added (16 flops, a clock gate, 238 gates, 4 hold buffers), 79 removed, 0 resized, 622 rerouted, in 40 minutes with one routing session |
 | equivalence | ECO netlist equal to the patched RTL's synthesis | passed |
 | scan | full scan | 8 chains, chain 1 of 716 flops, flush passed |
 | coverage, mutants | as for 1.0 | 100% / 99.4%, 100% / 100% with the clock-gate bench (96.7% / 70% by the main bench alone) |
 
 ## Status
 
-Release 1.0 is signed off. The clean run at 687e626 rebuilt every stage
-from RTL to the views in 2 hours 5 minutes, 108 of them in detailed routing
-with 12 threads, and its largest process held 25.3 GB. The ECO round found
-nothing to repair, since hold at FF was +7.3 ps after extraction. The 1.0
-sign-off steps then took 21 minutes: the sign-off command gave `SIGNOFF PASS`
-with 27 checks passed, and the project's own checks passed (the floorplan
-and scan targets, the scan flush of all eight chains, the four-state reset
-check, the layout targets, the register file, the clock-tree slew, and the
-read-back of every hand-off view), each of their planted-fault runs failing
-as it should. `signoff run --release` on the same database gave `SIGNOFF PASS` with 28
-checks passed. RTL is frozen at commit bb55d70.
+Release 1.0 is signed off. The clean run at 336a896 rebuilt every stage
+from RTL to the views in 2 hours 4 minutes, 107 of them in detailed routing
+with 12 threads (peak 23.6 GB). The ECO round found nothing to repair, since
+hold at FF was +7.3 ps after extraction. The sign-off command gave
+`SIGNOFF PASS` with 29 checks passed, and the project's own checks passed
+(the floorplan and scan targets, the scan flush of all eight chains, the
+four-state reset check, the layout targets, the register file, the
+clock-tree slew, and the read-back of every hand-off view), each of their
+planted-fault runs failing as it should. `signoff run --release` on the same
+database gave `SIGNOFF PASS` with 29 checks passed. RTL is frozen at commit
+bb55d70.
 
-Release 1.1 passes sign-off on the ECO database made at b837f89 from the
-earlier 1.0 build; it has not been rebuilt from a clean checkout (Open,
-below). The ECO stage found the 18
+Release 1.1 is signed off from the same run. The ECO stage found the 18
 changed and 17 new registers by proof on generic netlists of both RTLs,
 copied their cones from the patched synthesis into the routed 1.0 database,
 removed 79 gates left without a load, put the 16 new flops on scan chain 1
-and rerouted 623 nets with no other cell moved, in 58 minutes.
-`signoff run signoff/limonite_map-1.1.toml` gave `SIGNOFF PASS`, `frozen`,
-`equiv` and `lvs` among the checks, and `make eco-checks` passed: the scan
-flush with chain 1 at 716 flops and its planted cut chain, the four-state
-reset check on the patched RTL and the ECO netlist, the layout targets, the
-clock slew and the read-back of the 1.1 views. `signoff/pending` is empty,
-and `signoff run signoff/limonite_map-1.1.toml --release` gave `SIGNOFF PASS`
-with 30 checks passed.
+and rerouted 622 nets with no other cell moved, in 40 minutes. Its one
+routing session ended with 0 violations, and the whole-die check after it
+confirmed no new marker. `signoff run signoff/limonite_map-1.1.toml` gave
+`SIGNOFF PASS`, `frozen`, `equiv`, `lvs`, `drc` and `goals` among the checks,
+and `make eco-checks` passed: the scan flush with chain 1 at 716 flops and
+its planted cut chain, the four-state reset check on the patched RTL and the
+ECO netlist, the layout targets, the clock slew, the read-back of the 1.1
+views and the routing check's planted short. `signoff run
+signoff/limonite_map-1.1.toml --release` gave `SIGNOFF PASS` with 30 checks
+passed.
 
 Closed: the specification and reference model, the full RTL at WINDOW 16,
 the testbench with six runs (seven in 1.1) and a clock-gate bench, coverage
 and mutants of both releases, constraints for both modes, the flow from
 synthesis to GDS, the ECO stages of both releases, the hand-off views and
 their read-back, the power grid, routing with no violation, the project's own
-checks, CI (`make ci`, both configurations), and the integration notes
-(`doc/integration.rst`).
+checks, CI (`make ci`, both configurations), the integration notes
+(`doc/integration.rst`), and one `make signoff` from a clean checkout that
+rebuilds and signs off both releases.
 
-Open:
-
-- Release 1.1 from a clean checkout: the ECO stage's routing loop must
-  converge on the clean 1.0 build. The router leaves corner spacing to FIXED
-  kept wires unreported, and the last check stopped both runs on the clean
-  build. Then one
-  `make signoff` from a clean checkout of one commit must rebuild 1.0, sign it
-  off, make 1.1 and sign that off. The 1.0 part of such a run passed at
-  687e626.
+Open: nothing that a release needs.
 
 Known weaknesses:
 
-- Hold at FF has 7.3 ps to spare in 1.0 and 6.2 ps in 1.1, where a register
-  whose launching net the ECO rerouted lost 1.1 ps. A top level that times
+- Hold at FF has 7.3 ps to spare in 1.0 and 6.6 ps in 1.1, where a register
+  whose launching net the ECO rerouted lost 0.7 ps. A top level that times
   the block flat may see a few ps less.
 - The mutant scores that bind at a release are the main bench's, 96.7% of
   all mutants and 70% of control-logic mutants, exactly at that bar, in both
   releases. The clock-gate bench that kills the last seven reaches inside the
   design, so it runs only as an extra bench.
-- An ECO round costs about 20 to 30 minutes of detailed routing for any
-  patch, since the router's first pass covers the whole die, and the 1.1 ECO
-  needs two such sessions. The kept wires of a database that went through a
-  round stay FIXED, and the router does not check its own wires against them
-  in full, so the 1.1 ECO checks the whole die with the router's checker
-  afterwards and counts only markers that the released database lacks and
-  that a check of the 6 um box around them reports again. That local check
-  left out a 3 nm M3 minimum-width marker on `net2652` in both clean-build
-  runs, whose nature was not determined.
+- The ECO's routing sessions are not repeatable: on the same clean 1.0 build
+  three runs left different markers after their first session (two of them
+  stopped the ECO stage before commit b590c83, this one none). The check
+  rounds of b590c83, which take up the neighbours of a confirmed marker for
+  up to three more sessions, were not needed in the closing run and have only
+  been run by hand as one check on a planted fault, so whether they converge
+  on a real marker is not shown.
+- An ECO round costs about 20 to 35 minutes of detailed routing for any
+  patch, since the router's first pass covers the whole die. The kept wires
+  of a database that went through a round stay FIXED, and the router does
+  not check its own wires against them in full, so the 1.1 ECO checks the
+  whole die with the router's checker afterwards and counts only markers
+  that the released database lacks and that a check of the 6 um box around
+  them reports again. Two such markers, which the local check does not
+  report, stay in the 1.1 database at one 18 by 3 nm router patch of
+  `net2652` on M3; sign-off's drc and routing checks passed there.
 - `rst_n` fans out unregistered over the die and gives the worst setup path.
 - The timing models hold no scan timing, since they are written in the
   functional mode. Time scan shift flat.
@@ -160,11 +149,13 @@ of both releases (1.1 on the patched copy that `make eco-source` writes), the
 flow through global placement, the sign-off command's early checks on the
 placed database and the floorplan check. CI took 7 minutes from a
 clean clone. `make signoff` rebuilds every stage of both releases from RTL to
-GDS and runs both sign-off configurations and the project's own checks. For
-1.0 alone it took 2 hours 26 minutes on this machine at 687e626, 108 minutes
-of it in detailed routing, which needs 24 GB of memory with 12 threads (the
-1.1 ECO's routing session 25.3 GB), so run nothing heavy beside it. The 1.1
-stages add about 60 to 70 minutes and the 1.1 sign-off about 15.
+GDS and runs both sign-off configurations and the project's own checks. It
+took 3 hours 35 minutes on this machine at 336a896: 2 hours 4 minutes for
+the 1.0 stages, 107 minutes of it in detailed routing, which needs 24 GB of
+memory with 12 threads, 51 minutes for the 1.1 stages (the ECO's routing
+session 26.5 GB), and about 41 minutes for both sign-offs and the own
+checks. Run nothing heavy beside it. The 1.1 ECO adds up to three more
+routing sessions of about 25 minutes each when its check confirms a marker.
 `build/` may be a link to a larger disk.
 
 | target | what it does |
