@@ -179,3 +179,4 @@ signoff: $(BUILD)/final.odb views runs/$(DESIGN).route.png
 	[ $$failed -eq 0 ]
 
 include flow/eco.mk
+include flow/limonite_map_1ghz.mk
