@@ -669,3 +669,123 @@ pins, pin order and outline are kept, no start cell moves, and the clock tree
 is kept but for the new clock gate and flops. The removed gates are listed
 there with their reason. Its equivalence check compares the final netlist
 with the patched synthesis netlist, register by register.
+
+The 1 GHz grade: release 2.0
+----------------------------
+
+Release 2.0 is release 1.1's RTL implemented again from synthesis at
+1.000 ns, in 1.x's outline and with its pins, so that the PHY top can take
+either macro in the same place. Its RTL, testbench and cases are 1.1's as
+``make eco-source`` writes them, and ``flow/limonite_map_1ghz/grade_design.py``
+writes the grade's ``design.json`` from 1.1's with the clock at 1.0 ns. The
+1.x RTL, constraints, scripts and sign-off configurations are unchanged, so
+``make signoff`` still rebuilds and signs off 1.0 and 1.1, and then the
+grade.
+
+===========================  =================================================  ======================================
+target                       what it does                                       writes, under build/limonite_map_1ghz
+===========================  =================================================  ======================================
+``grade-source``             1.1's source, and the grade's ``design.json``      ``design.json``
+``grade-synth`` to           the stages of 1.x in the same order, each          ``synth.v`` to ``final.odb``,
+``grade-finish``             redone when the content of its inputs changes      ``final.gds``, ``final.v``
+``grade-views``              the hand-off views, a session for each corner      ``views/``
+                             and each mode
+``grade-ci-flow``            the flow through global placement                  ``global_place.odb``
+``grade-measure-STAGE``      the worst path of each group on a stage's          (log only)
+                             database, one SS session
+``grade-checks``             the project's own checks of the final layout       (logs only)
+``grade-signoff``            everything above from a clean checkout, with the   ``N passed, M failed``
+                             1.0 power grid that ``[frozen]`` starts from, the
+                             sign-off command and every own check with its
+                             planted fault
+===========================  =================================================  ======================================
+
+OpenROAD runs the grade with 8 threads, and detailed routing and the ECO
+round with 12, as for 1.x.
+
+Released scripts under the grade's settings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage of the grade is a two-line script in ``flow/limonite_map_1ghz``
+that sources ``released.tcl`` and then the released script of the same
+stage, unchanged. The released scripts name their settings and mode
+constraints by path, so ``released.tcl`` wraps ``source`` and ``read_sdc``:
+after ``flow/limonite_map/config.tcl`` (or ``backend_config.tcl``) it reads
+the grade's file of the same name, it reads the grade's
+``scan_stitch.tcl`` in place of the released one, and it reads
+``constraints/limonite_map_1ghz.*.sdc`` wherever a released script or
+check reads ``constraints/limonite_map.{flow,func,shift}.sdc``. The grade's
+SDCs source the released clock and port files, whose period is a variable,
+so the clocks, derates, read-port groups and port budgets are 1.x's
+constraints at the grade's period. Three stages add a step after the
+released script and save the stage again: global placement builds the reset
+tree, placement gives the flops and clock gates of the critical paths the
+fast flavour, and the stitching is the grade's (see the physical design
+guide).
+
+Synthesis
+~~~~~~~~~
+
+The grade synthesizes with the released script, ABC's area script
+(``map -B 0.9``, which maps for delay with area recovery) at ``-D 1000``. A
+delay mapping with ABC's speed script (``&syn2``, ``&if``, ``&synch2``,
+``&nf``) added 1.3% of area at synthesis but none at the floorplan, and
+took 87 to 136 ps from the acquisition and backward loops at placement, so
+it was not adopted (runs record 11).
+
+Threshold plan
+~~~~~~~~~~~~~~
+
+Standard cells are LVT, and SLVT where a path needs it, by two rules:
+
+- after placement repair, every flop and clock gate on the worst path to an
+  endpoint with less than 100 ps of setup slack at SS takes its SLVT twin
+  (``fast_flops.tcl``), since the flow keeps flops and clock gates from
+  repair's sizing (``SDF*``, ``ICG*`` are dont-use) and an LVT ICG's enable
+  setup is 77 to 85 ps where the SLVT one's is 59 to 72;
+- repair's own flavour swap, on the gates of paths that it repairs, and
+  the reset tree's buffers.
+
+``scripts/check_targets.tcl`` counts the share on the final layout against
+the specification's 32%.
+
+Constraints
+~~~~~~~~~~~
+
+===========================================  ===========================================================
+file                                         contents
+===========================================  ===========================================================
+``constraints/limonite_map_1ghz.flow.sdc``   1.0 ns clock, the stream and scan budgets of 1.x, and
+                                             ``scan_en`` free with four functional cycles (4.0 ns) to
+                                             settle, within the 5 ns shift period
+``constraints/limonite_map_1ghz.func.sdc``   functional mode at 1.0 ns: ``scan_en`` and ``scan_in`` held
+                                             low, ``scan_out`` false in this mode only
+``constraints/limonite_map_1ghz.shift.sdc``  the released shift mode, whose 5 ns period every grade keeps
+===========================================  ===========================================================
+
+The port budgets outside the macro are 1.x's, 530 ps in (``rst_n`` too) and
+590 ps out, since the neighbours do not change with the grade.
+
+Checks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade runs every own check of 1.x on its layout, each released check
+under the grade's settings (``check.tcl``), with the same planted faults,
+and two of its own:
+
+==================================  ==========================================================================
+target                              passes when
+==================================  ==========================================================================
+``grade-check-floorplan``           die and core as in the 1.0 power-grid database, fill under its ceilings
+                                    at the floorplan and after routing, and every other verdict of the
+                                    released floorplan check
+``grade-check-views``               every view reads back as for 1.x, and the LEF's size, signal pins and
+                                    supply shapes equal those of a released LEF: 1.1's in ``make signoff``,
+                                    otherwise one written from the 1.0 power-grid database
+``grade-check-floorplan-fails``     rejects a copy of the placed database whose die is one site narrower
+``grade-check-views-fails``         rejects a copy of the LEF with one VDD strap moved by 0.108 um
+==================================  ==========================================================================
+
+The sign-off configuration ``signoff/limonite_map_1ghz.toml`` includes the
+grade's locked limits and has a ``[frozen]`` table whose start is
+``build/limonite_map/pdn.odb``, keeping ports, pins, pin order and outline.

@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each row below is a fault that they showed with a
 failing case, the fix that the plan and the specification now carry, and the
 test or run that covers it. Rows S1 to S4 come from a second review of the
-plan against the requirements.
+plan against the requirements, and rows G1 to G5 from the review of the plan
+of the 1 GHz grade (release 2.0), which read the requirements, the released
+repository and the grade's locked limits and plan.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +127,50 @@ plan against the requirements.
        takes precedence over the hand-off.
      - Bench run ``window_edges`` (a frame ending at every window position,
        followed by dropped symbols), which passes.
+   * - G1
+     - The 1.x floorplan check holds the fill to 52% within one point. In the
+       fixed outline (core 15,955 um2, macros 1,696.9 um2) it fails once the
+       cells pass 6,759 um2, 2.4% above 1.0's 6,599.7 um2, which a delay
+       mapping of the same RTL can exceed.
+     - serious
+     - The grade has its own floorplan check: die and core exactly 1.x's, fill
+       at most 60% at the floorplan and 70% after routing, ceilings derived
+       in the physical design guide. A delay mapping's area was measured
+       before it was considered.
+     - ``grade-check-floorplan`` in CI and its planted fault
+       (``grade-check-floorplan-fails``, a die one site narrower). Runs
+       record 11 gives the delay mapping's area.
+   * - G2
+     - A ``[frozen]`` start at the floorplan has no M9 supply straps, so the
+       check cannot show that the supply pins stayed.
+     - serious
+     - The start is the 1.0 power-grid database, and the grade's views check
+       compares its LEF's pins and supply shapes with 1.1's LEF (with one
+       written from that database when 1.1 has not been built).
+     - The grade's sign-off (``frozen``), ``grade-check-views`` and its
+       planted fault (a VDD strap moved by 0.108 um).
+   * - G3
+     - 1.x takes 3 h 35 min and the grade about 2.5 h more, one detailed
+       routing at a time since two need more than 48 GB. Over six hours
+       cannot land within a session.
+     - serious
+     - The grade has its own sign-off target, ``make grade-signoff``, which is
+       its release run. ``make signoff`` still runs every release.
+     - The closing run of ``make grade-signoff`` from a clean checkout, with
+       its time and peak memory (runs record 13).
+   * - G4
+     - The flow SDC gives ``scan_en`` four cycles, 4.7 ns at 1.176 ns within
+       the 5 ns shift period. At 1.0 ns that is 4.0 ns, and the integration
+       figure changes.
+     - minor
+     - The grade's SDC restates every carried exception's reason for its
+       clock, and the integration notes give the 4.0 ns figure.
+     - The sign-off ``exceptions`` check of the grade, and the integration
+       notes' scan section.
+   * - G5
+     - The plan counted ``rst_n``'s 889 flops and 183 gates from 1.0, while
+       1.1 adds the ``FRAME_COUNT`` gate and flops.
+     - minor
+     - The reset tree is planned from 1.1's netlist: 905 flop inputs and 184
+       gate enables, 97 loads of ``rst_n`` and 300 of its inverse.
+     - Runs record 11 (the counts) and the reset tree report of each run.

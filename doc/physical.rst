@@ -395,3 +395,84 @@ this database (0.25 layer adjustment) used 21% of the M2 to M7 resources with
 no overflow, and with its parasitics the slack at SS was -11.1 ps on 62
 endpoints, all reached from ``rst_n``, whose unregistered fan-out spans the
 die. These figures rest on the typical-only fakeram views and are estimates.
+
+The 1 GHz grade
+---------------
+
+Release 2.0 implements release 1.1's RTL again at 1.000 ns in the same
+outline, with the same pins and the same power grid, so that it can take the
+1.x macro's place. It is built under ``build/limonite_map_1ghz`` by the
+``grade-*`` targets of ``flow/limonite_map_1ghz.mk`` and set up in
+``flow/limonite_map_1ghz/config.tcl``, which is read after the released
+settings. Floorplan, power grid, clock tree, routing, ECO, finishing and
+views are the released scripts. Three steps differ: the scan chains'
+ends, a reset tree after global placement, and the fast flavour on the
+flops and clock gates of the critical paths after placement.
+
+Reset tree
+~~~~~~~~~~
+
+At 1 GHz the limiting paths run from ``rst_n`` into the reset logic of 905
+flops and the enables of all 184 clock gates. The gates are clocked about
+100 ps before the mean flop arrival that the port budget counts from, and an
+ICG's enable setup is 88 ps at SS, so an enable path has about 244 ps inside
+the macro for the 350 ps of a flop's. The RTL cannot register the reset, and
+its budget stays 530 ps, so the network is built as a tree:
+
+=====  =======================  ================================================
+level  drivers                  derivation
+=====  =======================  ================================================
+root   1 BUFx16f (SLVT)         at the ``rst_n`` pin (57.3 um), on the core edge
+3      4 BUFx12f                one for each quarter of the loads: the die is
+                                cut across its longer side, west and east, and
+                                each half again across its own
+2      16 BUFx12f               four leaves each, a quarter of a quarter
+1      8 BUFx6f, 32 INVx8       at most 16 loads each: the 97 loads of
+                                ``rst_n`` and the 300 of its inverse
+=====  =======================  ================================================
+
+Each cut halves the loads across the longer side of their box, so the
+regions follow where the loads lie rather than a fixed grid, and every
+driver stands at the centre of the box of its own loads. Sixteen loads of
+about 0.6 fF each and the wire of a leaf's box keep a leaf's delay near
+20 ps. Four nodes a branch reached the leaves 136 ps after the pin at
+placement, eight 175 ps, because the fewer, longer branch wires cost more
+than the saved level (runs record 12). The root and the port's net are kept
+from repair, so that neither port buffering nor repair puts a buffer of its
+own at the pin. The other cells may be resized or moved by repair as for any
+logic.
+
+Fill
+~~~~
+
+The outline is 1.x's, so the grade's floorplan check
+(``flow/limonite_map_1ghz/check_floorplan.tcl``) holds the die and core to
+the 1.0 power-grid database to the database unit, and the fill to ceilings
+instead of 1.x's 52% within a point:
+
+==========================  =======  ====================================================
+fill                        ceiling  derivation
+==========================  =======  ====================================================
+after routing, without      70%      the global placement density (0.70) and the
+fill and decap                       utilization that repair may reach (0.70), at
+                                     which 1.x routed without overflow at 58%
+at the floorplan            60%      70% less the 24% growth of cell area from the scan
+                                     netlist to routing of a run that misses timing,
+                                     about 10 points on 6,600 um2 of cells
+==========================  =======  ====================================================
+
+The grade starts at 52.0% at the floorplan, since it synthesizes as 1.1
+does. Macros, pins, layers and scan are held by the released check, which
+the grade's runs and whose every verdict but its fill window must pass.
+``make grade-check-floorplan-fails`` narrows the die of a copy of the placed
+database by one site and expects the check to reject it.
+
+Scan chain ends
+~~~~~~~~~~~~~~~
+
+The grade stitches as 1.x does, with two differences in
+``flow/limonite_map_1ghz/scan_stitch.tcl``. A chain ends only on a flop with
+a reset whose output reaches no port, since a port register at a chain's end
+also drives the ``scan_out`` wire. A strip without such a flop takes the
+nearest one of a neighbour in exchange for its own flop nearest that
+neighbour, which the new placement needed in chain 1.

@@ -281,7 +281,7 @@ grade-check-views-fails: $(GRADE_VIEW_FILES) $(GRADE_RELEASED_LEF)
 	    > $(GRADE_LOGS)/check_views_planted.log 2>&1; then \
 	  cat $(GRADE_LOGS)/check_views_planted.log; echo "grade-check-views-fails: the moved strap passed"; exit 1; fi
 	@grep "^FAIL" $(GRADE_LOGS)/check_views_planted.log
-	@if ! grep -q "^FAIL released lef: " $(GRADE_LOGS)/check_views_planted.log; then \
+	@if ! grep -q "^FAIL released lef supply: " $(GRADE_LOGS)/check_views_planted.log; then \
 	  echo "grade-check-views-fails: the moved strap went unseen"; exit 1; fi
 	@echo "grade-check-views-fails: the moved strap was rejected"
 
