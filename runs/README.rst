@@ -201,3 +201,53 @@ table.
      - 0 / 0
      - 58,913, 58.0%
      - ``10_closing_run.rst``
+   * - 1 GHz grade: measuring run, released synthesis and flow at 1.000 ns
+     - 2110b9f's wrappers, before the reset tree
+     - trial global route, stopped by the flow's gate
+     - -68.8 (-49.9 one corner)
+     - -10,259
+     - +10.4 (FF)
+     - 0
+     -
+     - 59,669, 58.7%
+     - ``11_grade_measure.rst``
+   * - 1 GHz grade: delay mapping (ABC speed script)
+     - beside the measuring run
+     - detailed placement
+     - +22.7 (ideal clocks)
+     - 0
+     -
+     -
+     -
+     - 49,754 after synthesis, 54.1%
+     - ``11_grade_measure.rst``
+   * - 1 GHz grade: reset tree, no input buffer of its own
+     - 2110b9f before its commit
+     - trial global route
+     - -0.3 (+18.9 one corner)
+     - -0.4
+     - +8.5 (FF)
+     - 0
+     -
+     - 59,774, 58.8%
+     - ``12_grade_means.rst``
+   * - 1 GHz grade: reset tree with its input buffer
+     - 2110b9f before its commit
+     - trial global route
+     - +14.8 (+21.3 one corner)
+     - 0
+     - +9.0 (FF)
+     - 0
+     -
+     - 59,802, 58.8%
+     - ``12_grade_means.rst``
+   * - 1 GHz grade: and fast-flavour flops and clock gates under 100 ps
+     - 2110b9f before its commit
+     - trial global route
+     - +20.2 (+6.7 one corner, at a chain's last flop)
+     - 0
+     - +8.8 (FF)
+     - 0
+     -
+     - 59,815, 58.8%
+     - ``12_grade_means.rst``

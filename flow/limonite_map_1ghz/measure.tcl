@@ -9,7 +9,10 @@ if {$stage ni {global_place place}} {
   set ::clock_tree_built 1
 }
 open_stage $stage SS
-if {[grt::have_routes]} {
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  set wires "extraction ($::env(SPEF))"
+} elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
   set wires "global route"
 } else {
