@@ -37,3 +37,22 @@ limonite_map-1.1,setup_slack_ns,0.051893
 limonite_map-1.1,synth_cells,52091
 limonite_map-1.1,timed_endpoints,23752
 limonite_map-1.1,wire_length_um,296779
+limonite_map_1ghz,bench_cycles,3999
+limonite_map_1ghz,bench_latency_cycles,80
+limonite_map_1ghz,bench_symbols_per_kcycle,1000
+limonite_map_1ghz,bench_throughput_end_ns,2449
+limonite_map_1ghz,bench_throughput_start_ns,1449
+limonite_map_1ghz,bench_window,16
+limonite_map_1ghz,cell_area_um2,7639.15
+limonite_map_1ghz,core_area_um2,15969.2
+limonite_map_1ghz,die_area_um2,16552.8
+limonite_map_1ghz,excepted_endpoints,8
+limonite_map_1ghz,exceptions,4
+limonite_map_1ghz,hold_slack_ns,0.009317
+limonite_map_1ghz,latency_beyond_windows,16
+limonite_map_1ghz,period_ns,1
+limonite_map_1ghz,power_mw,70.3955
+limonite_map_1ghz,setup_slack_ns,0.023612
+limonite_map_1ghz,synth_cells,52091
+limonite_map_1ghz,timed_endpoints,23752
+limonite_map_1ghz,wire_length_um,302128
