@@ -3,8 +3,8 @@ Limonite-MAP integration
 
 ``limonite_map`` is the soft-output Max-log-MAP detector of one port of the
 PHY, and the PHY top holds four of them. Each is a flat ASAP7 hard macro with
-one clock, ``clk`` (850 MHz at SS, 0.63 V, 100 C), one synchronous active-low
-reset, ``rst_n``, and eight SRAMs inside. It takes one 4D symbol per cycle
+one clock, ``clk`` (850 MHz at SS, 0.63 V, 100 C, or 1 GHz in release 2.0),
+one synchronous active-low reset, ``rst_n``, and eight SRAMs inside. It takes one 4D symbol per cycle
 from the equalizer, which abuts it, and gives the LDPC decoder across the
 channel 15 LLRs per symbol at a fixed latency. This guide gives what you need
 to place, power, clock, time and test the macro in the top. The function of
@@ -29,6 +29,10 @@ run from a clean checkout of 336a896"). Its views have the names of those of
 1.0 and come from ``make eco-views`` in ``build/limonite_map-1.1/views``.
 The other figures of this guide are those of 1.0, and the scan section gives
 the chain lengths of both.
+
+Release 2.0 is a 1 GHz grade of 1.1 with the same outline, pins and supply
+straps. The section "Release 2.0, the 1 GHz grade" gives the figures in
+which it differs.
 
 Each figure below names its source:
 
@@ -337,6 +341,65 @@ ports' drivers of the constraints, whose delay is then taken off again, so
 they hold no scan timing. Time scan shift flat with
 ``views/limonite_map.shift.sdc``. ``make check-views`` reads every view back and
 compares the models with flat timing (``doc/backend.rst``).
+
+Release 2.0, the 1 GHz grade
+----------------------------
+
+Release 2.0 is the same function as 1.1 for a 1 GHz ``clk`` (1.000 ns at
+SS, 0.63 V, 100 C). Its outline, its 132 signal pins with their layer, size
+and order, and its 34 M9 supply straps are those of 1.1: sign-off's
+``[frozen]`` check found no change to ports, pins, pin order or outline
+against the 1.0 power-grid database, and the grade's views check found the
+LEF's pins and supply shapes equal to those of a LEF of that database. Put
+the 2.0 macro where the 1.1 macro would go, with the same connections and
+supply mesh. Its views have the same names and are in
+``build/limonite_map_1ghz/views``, with the timing models written at
+1.000 ns. The figures below come from the grade's closing run (runs record
+13), from sign-off unless marked.
+
+==============================================  ======  ======  ======  ==========
+figure                                          SS      TT      FF      source
+==============================================  ======  ======  ======  ==========
+setup slack, functional (ps)                    +23.6   +138.7  +186.1  sign-off
+hold slack, functional and shift (ps)           +25.7   +18.1   +9.3    sign-off
+mean arrival that the port budgets count        229.2   174.2   144.6   sign-off
+from (ps)
+insertion, least to largest over registers      211.6                   finish
+(ps)                                            to
+                                                281.4
+port registers, furthest from the mean (ps)     30.1    31.0    32.0    sign-off
+==============================================  ======  ======  ======  ==========
+
+The port budgets outside the macro are those of 1.x: 530 ps for ``in_*``
+and ``rst_n``, 590 ps for ``out_*``, with the same drivers and loads. The
+worst port slack, from the flat timing of the final netlist in the views
+check:
+
+===============  ==========  ===============  ===============
+ports            mode        setup at SS      hold at FF
+===============  ==========  ===============  ===============
+``in_*``         func        +225.1 ps        +17.3 ps
+``out_*``        func        +204.4 ps        +63.1 ps
+``rst_n``        func        +23.3 ps         +18.1 ps
+===============  ==========  ===============  ===============
+
+``rst_n`` has the least setup margin of any path in the macro, so give it
+no more than its 530 ps outside.
+
+The static drop inside the macro is 1.39% on VDD and 1.52% on VSS with
+2.36 mW for each SRAM (the specification's 2 mW scaled to 1 GHz), which
+leaves 1.61% and 1.48% of the 3% for the top. Power on the workload is
+70.4 mW, 1.11 mW of it leakage.
+
+Scan is as in 1.x, with 8 chains of 701 or 702 flops (5,613 in all) whose
+ends differ from 1.1's; ``build/limonite_map_1ghz/reports/scan_chains.rpt``
+gives them. No chain ends on a port register. The flow gives ``scan_en``
+four functional cycles, 4.0 ns at 1 GHz, so change it at least 4.0 ns, or
+one shift cycle (5.0 ns) to serve both grades, before the first clock edge
+that must see the new value, or with the clock stopped.
+
+Hold at the SRAM inputs is at least +18.0 ps at FF on the flow's
+extraction (``u_sample_delay.u_sample_bank0``), against +11.7 ps in 1.0.
 
 How the figures were measured
 -----------------------------

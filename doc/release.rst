@@ -1,6 +1,99 @@
 Limonite-MAP releases
 =====================
 
+Release 2.0
+-----------
+
+Release 2.0 is a second speed grade of release 1.1: the same function, RTL
+and testbench, implemented again from synthesis for a 1.000 ns clock at SS
+0.63 V 100 C (1 GHz), with every other target of the specification kept.
+Its outline, pins, pin order and M8 and M9 supply straps are those of 1.1,
+so the PHY top can place either macro in the same spot. Use 1.1 where the
+PHY clock is 850 MHz and 2.0 where it is 1 GHz. 2.0 was signed off only at
+1 GHz, and it draws more power than 1.1 (70.4 mW against 59.8 mW on the
+workload).
+
+The locked limits of the grade, ``signoff/limonite_map_1ghz.limits.toml``,
+are those of 1.x with the functional period at 1.0 ns and 2.36 mW for each
+SRAM, the 2 mW of the specification at 850 MHz scaled with the access rate.
+The port budgets keep the same time outside the macro (530 ps in, 590 ps
+out), since the neighbours do not change with the grade. Shift stays at
+5.0 ns.
+
+Status
+~~~~~~
+
+Release 2.0 is signed off. One ``make grade-signoff`` from a clean checkout
+of commit 2110b9f with an empty build folder built every stage, the views
+and the grade's checks in 3 hours 2 minutes (the run record "1 GHz grade:
+closing run"). Every own check with its planted fault passed, and the
+sign-off command passed 29 of its 30 checks, failing only ``record``, since
+the configuration had no row in ``runs/signoff.csv`` yet. ``signoff run
+signoff/limonite_map_1ghz.toml --record`` on that build gave ``SIGNOFF
+PASS`` with 29 checks passed and wrote the figures, committed in 780c8c5,
+and ``--release`` at 780c8c5 gave ``SIGNOFF PASS`` with 30 checks passed and
+release true. ``signoff/pending`` is empty.
+
+Figures
+~~~~~~~
+
+=================================  ===========================  ============================
+figure                             limit                        2.0, closing run
+=================================  ===========================  ============================
+setup slack, functional SS         0 or more at 1.000 ns        +23.6 ps (TT +138.7, FF +186.1)
+hold slack, SS / TT / FF           0 or more                    +25.7 / +18.1 / +9.3 ps, both modes
+setup slack, shift SS              0 or more at 5.0 ns          +2,206 ps
+port skew at SS                    at most 50 ps                30.1 ps
+static drop, VDD / VSS             at most 3%                   1.39% / 1.52%
+SLVT cells                         at most 32%                  0.6% (353 of 59,822)
+fill at the floorplan, routed      at most 60%, 70%             52.0%, 58.8%
+router violations, DRC             none, none beyond stock      0, 0
+power on the workload                                           70.4 mW
+=================================  ===========================  ============================
+
+What the grade changes in the implementation, and why, is in the back-end
+guide (synthesis, threshold plan, released scripts under the grade's
+settings) and the physical design guide (reset tree, fill ceilings, chain
+ends). The runs that decided it are runs records 11 to 13.
+
+Known weaknesses of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Setup has 23.6 ps to spare at SS, on ``rst_n`` into the enable of
+  ``u_branch_rf.g_entry[22]``'s clock gate. The flow's own extraction reads
+  that path 14 ps better than sign-off, so the flow's figures are optimistic
+  there.
+- Hold at FF has 9.3 ps to spare, in both modes.
+- The acquisition read port lost 41 ps between the global route and the
+  extraction (+95.4 to +53.9 ps), more than any other group.
+- The ECO round found one slew violation after routing and took 42 minutes
+  to route the two nets of its buffer, since each routing session passes
+  over the whole die.
+- The closing run's own sign-off step failed on ``record`` alone, since a
+  configuration's first run has no row to compare with. The separate
+  ``--record`` run on the same build passed, and its figures are committed.
+- ``make signoff`` with all three releases, about six and a half hours,
+  has not been run.
+- The released views check prints the released mode SDC's name in two of
+  its progress lines, although the grade's wrapper gives it the grade's
+  SDC, as its first line says.
+
+
+
+Rebuilding 2.0
+~~~~~~~~~~~~~~
+
+``make grade-signoff`` rebuilds and signs off 2.0 alone from a clean
+checkout: the 1.0 synthesis, floorplan and power grid (the database that
+the grade's ``[frozen]`` table starts from), 1.1's source, every grade stage
+under ``build/limonite_map_1ghz``, the views, ``signoff run
+signoff/limonite_map_1ghz.toml`` and the grade's own checks with their
+planted faults. ``make signoff`` runs it after 1.0 and 1.1, and then
+compares the grade's LEF with 1.1's. The 1.x RTL, constraints, scripts and
+sign-off configurations are as at commit 336a896, so ``make signoff`` still
+rebuilds and signs off 1.0 and 1.1 as before. The hand-off views of 2.0
+have the names of those of 1.x and are in ``build/limonite_map_1ghz/views``.
+
 Release 1.1
 -----------
 

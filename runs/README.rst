@@ -251,3 +251,23 @@ table.
      -
      - 59,815, 58.8%
      - ``12_grade_means.rst``
+   * - 1 GHz grade: ``make grade-signoff`` from a clean checkout
+     - 2110b9f (sign-off steps at 3cf3943)
+     - every stage and own check passed, sign-off 29 of 30 (``record`` had no row yet), 6 of 7 steps, 3 h 2 min
+     - +23.6
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 / 0
+     - 59,822, 58.8%
+     - ``13_grade_closing_run.rst``
+   * - the same build: ``--record``, then ``--release``
+     - 3cf3943, 780c8c5
+     - sign-off PASS (29 checks), then PASS with ``--release`` (30, record compared)
+     - +23.6
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 / 0
+     - 59,822, 58.8%
+     - ``13_grade_closing_run.rst``

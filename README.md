@@ -4,26 +4,37 @@ Limonite-MAP is the soft-output Max-log-MAP detector for the 4D, eight-state
 trellis code of a 10GBASE-T-class PHY. It takes one 4D symbol per clock from
 the equalizer (four 8-bit PAM-16 samples) and gives the LDPC decoder 15
 saturated 5-bit LLRs per symbol, in arrival order, at a fixed latency. It is a
-flat ASAP7 hard macro, `limonite_map`, clocked at 850 MHz at the SS corner,
-with eight SRAMs and 58,733 placed cells.
+flat ASAP7 hard macro, `limonite_map`, with eight SRAMs and about 59,000
+placed cells, in two speed grades of the same outline and pins.
 
-This README describes releases 1.0 and 1.1. Release 1.1 adds the
-`FRAME_COUNT` register (0x06) to 1.0 as a functional ECO on the routed 1.0
-database, whose layout it keeps (`doc/release.rst`).
+This README describes three releases (`doc/release.rst`):
 
-Both releases are signed off. Every figure below comes from one run of
-`make signoff` from a clean checkout of commit 336a896 with an empty build
-folder (`runs/10_closing_run.rst`). In 3 hours 35 minutes it rebuilt every
-1.0 stage from RTL to the views, signed 1.0 off (`SIGNOFF PASS`, 29 checks
-passed, lock and record among them), made 1.1 by its ECO on the routed 1.0
-database, signed that off with `signoff/limonite_map-1.1.toml`
-(`SIGNOFF PASS`, 30 passed), and ran every one of the project's own checks of
-both releases with their planted faults (`9 passed, 0 failed`). `signoff run
---release` then passed on both configurations at the same commit, and
-`signoff/pending` is empty. Every 1.0 figure equals those of the two earlier
-closing runs to the last digit that the sign-off command reports.
+| release | clock at SS | what it is | use it where |
+|---|---|---|---|
+| 1.0 | 850 MHz (1.176 ns) | the first release | superseded by 1.1 |
+| 1.1 | 850 MHz (1.176 ns) | 1.0 with the `FRAME_COUNT` register (0x06), as a functional ECO on the routed 1.0 database | the PHY clock is 850 MHz |
+| 2.0 | 1 GHz (1.000 ns) | 1.1's RTL implemented again from synthesis at 1 GHz, drop-in for the 1.1 macro | the PHY clock is 1 GHz |
 
-![routed limonite_map](runs/limonite_map.route.png)
+Releases 1.0 and 1.1 are signed off, from one run of `make signoff` from a
+clean checkout of commit 336a896 (`runs/10_closing_run.rst`): 3 hours 35
+minutes, `SIGNOFF PASS` for both configurations (29 and 30 checks passed),
+every own check of both releases with its planted fault passed, and `signoff
+run --release` passed on both. Every 1.x figure below comes from that run.
+
+Release 2.0 is signed off on the build of one run of `make grade-signoff`
+from a clean checkout of 2110b9f (`runs/13_grade_closing_run.rst`): every
+stage, every own check with its planted fault and 29 of the sign-off
+command's 30 checks passed in that run, in 3 hours 2 minutes. Its one failed
+check was `record`, because the new configuration had no row in
+`runs/signoff.csv` yet. `signoff run --record` on the same build then gave
+`SIGNOFF PASS` (29 passed, 19 figures written and committed in 780c8c5), and
+`signoff run signoff/limonite_map_1ghz.toml --release` at 780c8c5 gave
+`SIGNOFF PASS` with 30 checks passed, record compared, release true.
+`signoff/pending` is empty. Every 2.0 figure below comes from that build.
+
+| 1.0 | 2.0 |
+|---|---|
+| ![routed limonite_map 1.0](runs/limonite_map.route.png) | ![routed limonite_map 2.0](runs/limonite_map_1ghz.route.png) |
 
 ## Targets and results
 
@@ -67,6 +78,29 @@ as for 1.0:
 | scan | full scan | 8 chains, chain 1 of 716 flops, flush passed |
 | coverage, mutants | as for 1.0 | 100% / 99.4%, 100% / 100% with the clock-gate bench (96.7% / 70% by the main bench alone) |
 
+Release 2.0 against its own locked limits (`signoff/limonite_map_1ghz.limits.toml`),
+beside 1.1. The 2.0 figures come from the sign-off command and the project's
+checks in the closing run of `make grade-signoff` from a clean checkout of
+2110b9f (`runs/13_grade_closing_run.rst`), unless the row says otherwise:
+
+| target | limit, 2.0 | measured, 2.0 | measured, 1.1 |
+|---|---|---|---|
+| clock, SS 0.63 V 100 C | 1.000 ns (1 GHz) | setup slack +23.6 ps at SS, +138.7 at TT, +186.1 at FF, TNS 0 | +51.9 / +183.6 / +246.9 ps at 1.176 ns |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 or more | functional and shift +25.7 / +18.1 / +9.3 ps | +24.2 / +16.1 / +6.6 ps |
+| hold at the SRAM inputs | 0 or more | at least +18.0 ps at FF (flow extraction) | at least +11.7 ps (1.0) |
+| read-port path groups | met at SS | +117.5 / +53.9 / +143.6 ps (forward / acquisition / backward, flow extraction) | +292.3 / +211.5 / +255.9 ps (1.0) |
+| scan shift mode | 5.0 ns | setup +2,206 ps at SS | +2,224 ps |
+| input and output budgets | 530 ps in (`rst_n` too), 590 ps out | met, worst `rst_n` +23.3 ps, port skew 32.0 ps against 50 ps | met, port skew 26.4 ps against 58.8 ps |
+| latency, throughput | 84 cycles, 1 symbol per cycle | 80 cycles, 1,000 symbols per 1,000 cycles | the same |
+| outline, pins | 1.1's die, pins and pin order | `[frozen]` against the 1.0 power-grid database: ports, pins, pin order and outline unchanged; LEF pins and supply shapes equal to 1.1's | |
+| fill | at most 60% at the floorplan, 70% routed (grade's floorplan check) | 52.0% and 58.8% | 52.0% and 58.0% |
+| SLVT share | at most 32% | 0.6% (353 of 59,822 cells) | 0.1% |
+| static IR drop | at most 3% per rail, 2.36 mW per SRAM | 1.39% VDD, 1.52% VSS | 1.19% / 1.30% at 2 mW per SRAM |
+| clock | 60 ps clock-pin slew at TT | 38.3 ps, insertion 212 to 281 ps at SS (flow), skew 64.5 ps | 47.6 ps |
+| DRC, LVS, router violations | as for 1.x | 0 beyond stock, LVS clean, 0 | the same |
+| power on the workload | none | 70.4 mW (1.11 mW leakage) | 59.8 mW |
+| coverage, mutants | as for 1.x | 100% / 99.4%, 100% / 100% with the clock-gate bench (1.1's RTL and bench) | the same |
+
 ## Status
 
 Release 1.0 is signed off. The clean run at 336a896 rebuilt every stage
@@ -96,16 +130,31 @@ views and the routing check's planted short. `signoff run
 signoff/limonite_map-1.1.toml --release` gave `SIGNOFF PASS` with 30 checks
 passed.
 
+Release 2.0 is signed off on the build of the grade's closing run, as the
+top of this README says. It implements 1.1's RTL, bench and cases from
+synthesis at 1.000 ns with the released synthesis settings and the released
+stage scripts, plus a reset buffer tree from `rst_n`'s input buffer (61
+cells in four levels for 397 loads), the fast flavour on the 255 flops and
+clock gates of the paths under 100 ps at placement, and scan chains that end
+off the port registers. Sign-off's `[frozen]` check held ports, pins, pin
+order and outline to the 1.0 power-grid database, and the grade's views
+check held its LEF's pins and supply shapes to a LEF of that database; its
+LEF also equals 1.1's in both. `make grade-checks` and the grade's
+floorplan and views checks passed with their planted faults.
+
 Closed: the specification and reference model, the full RTL at WINDOW 16,
 the testbench with six runs (seven in 1.1) and a clock-gate bench, coverage
-and mutants of both releases, constraints for both modes, the flow from
-synthesis to GDS, the ECO stages of both releases, the hand-off views and
-their read-back, the power grid, routing with no violation, the project's own
-checks, CI (`make ci`, both configurations), the integration notes
-(`doc/integration.rst`), and one `make signoff` from a clean checkout that
-rebuilds and signs off both releases.
+and mutants of every release, constraints for both modes of both grades, the
+flow from synthesis to GDS, the ECO stages of 1.0 and 1.1, the 2.0 grade's
+flow with its reset tree, threshold plan and chain ends, the hand-off views
+and their read-back, the power grid, routing with no violation, the
+project's own checks, CI (`make ci`, all three configurations), the
+integration notes (`doc/integration.rst`), one `make signoff` from a clean
+checkout that rebuilds and signs off 1.0 and 1.1, and one
+`make grade-signoff` from a clean checkout for 2.0.
 
-Open: nothing that a release needs.
+Open: a run of `make signoff` with all three releases, which has not been
+made.
 
 Known weaknesses:
 
@@ -132,7 +181,13 @@ Known weaknesses:
   them reports again. Two such markers, which the local check does not
   report, stay in the 1.1 database at one 18 by 3 nm router patch of
   `net2652` on M3; sign-off's drc and routing checks passed there.
-- `rst_n` fans out unregistered over the die and gives the worst setup path.
+- `rst_n` fans out unregistered over the die and gives the worst setup path
+  of every release. In 2.0 it has +23.6 ps at SS, and the flow's own
+  extraction reads it 14 ps better than sign-off does.
+- 2.0 has 23.6 ps of setup and 9.3 ps of hold to spare (SS and FF), and its
+  acquisition read port lost 41 ps from the global route to the extraction.
+  Its ECO round mended one slew violation and spent 42 minutes routing the
+  two nets, one whole-die pass.
 - The timing models hold no scan timing, since they are written in the
   functional mode. Time scan shift flat.
 
@@ -145,18 +200,24 @@ The test command, run by CI, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
-of both releases (1.1 on the patched copy that `make eco-source` writes), the
-flow through global placement, the sign-off command's early checks on the
-placed database and the floorplan check. CI took 7 minutes from a
-clean clone. `make signoff` rebuilds every stage of both releases from RTL to
-GDS and runs both sign-off configurations and the project's own checks. It
-took 3 hours 35 minutes on this machine at 336a896: 2 hours 4 minutes for
-the 1.0 stages, 107 minutes of it in detailed routing, which needs 24 GB of
-memory with 12 threads, 51 minutes for the 1.1 stages (the ECO's routing
-session 26.5 GB), and about 41 minutes for both sign-offs and the own
-checks. Run nothing heavy beside it. The 1.1 ECO adds up to three more
-routing sessions of about 25 minutes each when its check confirms a marker.
-`build/` may be a link to a larger disk.
+of all three configurations (1.1 and 2.0 on the patched copy that
+`make eco-source` writes), the flow of 1.0 and of 2.0 through global
+placement, the sign-off command's early checks on both placed databases and
+the floorplan checks of both with their planted faults. It took 11 minutes
+47 seconds, 13 steps passed, from a clean clone of 2110b9f with an empty
+HOME.
+
+`make grade-signoff` rebuilds and signs off release 2.0 alone from a clean
+checkout. Measured at 2110b9f: 3 hours 2 minutes, 99 minutes of it in
+detailed routing with 12 threads (24.3 GB, the largest process 24.9 GB) and
+42 minutes in the ECO round's routing, and 22 minutes for the
+sign-off command and the own checks. `make signoff` rebuilds and signs off
+every release, one detailed routing at a time, since two need more than the
+machine's 48 GB. Its 1.x part took 3 hours 35 minutes at 336a896 (the ECO's
+routing session 26.5 GB); with the grade it needs about six and a half
+hours, an estimate from the two measured runs, since the whole has not
+been run. Run nothing heavy beside either. `build/` may be a link to a
+larger disk.
 
 | target | what it does |
 |---|---|
@@ -167,7 +228,11 @@ routing sessions of about 25 minutes each when its check confirms a marker.
 | `make check-views` | reads every hand-off view back against the layout and flat timing |
 | `make eco-source`, `eco-synth`, `eco-cones`, `eco-functional`, `eco-finish`, `eco-views` | release 1.1 in `build/limonite_map-1.1`: the patched copy, its synthesis, the changed cones, the ECO on the routed 1.0 database, fill and GDS, and the views |
 | `make eco-checks` | the project's own checks on the 1.1 layout |
-| `make signoff` | every stage of both releases, both sign-off configurations and the project's own checks |
+| `make grade-source`, `grade-synth` to `grade-finish`, `grade-views` | release 2.0 in `build/limonite_map_1ghz`: the design description, every stage and the views |
+| `make grade-checks`, `grade-check-floorplan`, `grade-check-views` | the project's own checks on the 2.0 layout |
+| `make grade-measure-STAGE` | the worst path of each group on a 2.0 stage's database |
+| `make grade-signoff` | every 2.0 stage from a clean checkout, its sign-off configuration and its own checks |
+| `make signoff` | every stage of all three releases, their sign-off configurations and the project's own checks |
 | `tb/run_bench.sh` | the six testbench runs on the 1.0 RTL |
 | `python3 model/check_model.py` | the reference model's self-check |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases` |
@@ -182,10 +247,10 @@ numpy, and the ORFS ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 - `doc/specification.rst`: the line code, the arithmetic, the window schedule and the latency.
 - `doc/interface.rst`: ports, slots, port timing, configuration registers and reset.
-- `doc/physical.rst`: outline, pins, macros, power grid, scan and placement.
-- `doc/backend.rst`: clock tree, routing, finishing and the project's own checks.
+- `doc/physical.rst`: outline, pins, macros, power grid, scan and placement, and the 2.0 grade's reset tree, fill ceilings and chain ends.
+- `doc/backend.rst`: clock tree, routing, finishing, the project's own checks, and how the 2.0 grade runs the released scripts, its synthesis and threshold plan.
 - `doc/verification.rst`: the testbench runs and what they check.
 - `doc/design_review.rst`: faults found in the plan, their fixes and the tests that cover them.
 - `doc/integration.rst`: what the PHY top needs to place, power, clock, time and test the macro.
-- `doc/release.rst`: releases 1.0 and 1.1, their contents, how to rebuild them and their known weaknesses.
+- `doc/release.rst`: releases 1.0, 1.1 and 2.0, their contents, how to rebuild them and their known weaknesses.
 - `runs/`: the runs table and a record of each run that decided something.
