@@ -32,7 +32,9 @@ the configuration had no row in ``runs/signoff.csv`` yet. ``signoff run
 signoff/limonite_map_1ghz.toml --record`` on that build gave ``SIGNOFF
 PASS`` with 29 checks passed and wrote the figures, committed in 780c8c5,
 and ``--release`` at 780c8c5 gave ``SIGNOFF PASS`` with 30 checks passed and
-release true. ``signoff/pending`` is empty.
+release true. ``make grade-signoff`` run again on that build at d908fbf
+rebuilt no stage and passed every step, the sign-off command with 30 checks
+passed. ``signoff/pending`` is empty.
 
 Figures
 ~~~~~~~
@@ -71,7 +73,9 @@ Known weaknesses of 2.0
   over the whole die.
 - The closing run's own sign-off step failed on ``record`` alone, since a
   configuration's first run has no row to compare with. The separate
-  ``--record`` run on the same build passed, and its figures are committed.
+  ``--record`` run on the same build passed, and its figures are committed;
+  the steps run again with them passed, but on the same build, so no single
+  run from a clean checkout has yet passed every step.
 - ``make signoff`` with all three releases, about six and a half hours,
   has not been run.
 - The released views check prints the released mode SDC's name in two of
@@ -89,9 +93,11 @@ the grade's ``[frozen]`` table starts from), 1.1's source, every grade stage
 under ``build/limonite_map_1ghz``, the views, ``signoff run
 signoff/limonite_map_1ghz.toml`` and the grade's own checks with their
 planted faults. ``make signoff`` runs it after 1.0 and 1.1, and then
-compares the grade's LEF with 1.1's. The 1.x RTL, constraints, scripts and
-sign-off configurations are as at commit 336a896, so ``make signoff`` still
-rebuilds and signs off 1.0 and 1.1 as before. The hand-off views of 2.0
+compares the grade's LEF with 1.1's. The 1.x RTL, testbench, cases, constraints, scripts and
+sign-off configurations are as at commit 336a896 (``git diff 336a896`` over
+them shows nothing, and the Makefile gains only the line that includes
+``flow/limonite_map_1ghz.mk``), so ``make signoff`` still rebuilds and signs
+off 1.0 and 1.1 as before. The hand-off views of 2.0
 have the names of those of 1.x and are in ``build/limonite_map_1ghz/views``.
 
 Release 1.1
@@ -124,7 +130,9 @@ releases with their planted faults, 9 steps passed and none failed, in 3
 hours 35 minutes (the run record "Closing run from a clean checkout of
 336a896"). ``signoff run signoff/limonite_map-1.1.toml --release`` at the
 same commit on that database gave ``SIGNOFF PASS`` with 30 checks passed and
-release true. ``signoff/pending`` is empty. The figures below come from that
+release true. ``make grade-signoff`` run again on that build at d908fbf
+rebuilt no stage and passed every step, the sign-off command with 30 checks
+passed. ``signoff/pending`` is empty. The figures below come from that
 run.
 
 ECO figures

@@ -82,6 +82,15 @@ same build::
 
 with release true in its report and ``signoff/pending`` empty.
 
+``make grade-signoff`` was then run once more in the same clone at d908fbf,
+on the same build, with the record committed. It rebuilt no stage, since no
+stage input had changed since 2110b9f, and ran every step again in 22 min
+37 s::
+
+    SIGNOFF PASS limonite_map_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    grade-check-views-fails: the moved strap was rejected
+    7 passed, 0 failed
+
 Figures, sign-off unless marked flow:
 
 =====================================  ============================  ===============================

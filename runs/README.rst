@@ -271,3 +271,13 @@ table.
      - 0 / 0
      - 59,822, 58.8%
      - ``13_grade_closing_run.rst``
+   * - ``make grade-signoff`` again on that build, record committed
+     - d908fbf
+     - no stage redone; sign-off PASS (30 checks, record compared) and every own check, 7 of 7 steps, 22 min
+     - +23.6
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 / 0
+     - 59,822, 58.8%
+     - ``13_grade_closing_run.rst``

@@ -30,6 +30,8 @@ check was `record`, because the new configuration had no row in
 `SIGNOFF PASS` (29 passed, 19 figures written and committed in 780c8c5), and
 `signoff run signoff/limonite_map_1ghz.toml --release` at 780c8c5 gave
 `SIGNOFF PASS` with 30 checks passed, record compared, release true.
+`make grade-signoff` run again on that build at d908fbf, with no stage
+redone, gave `SIGNOFF PASS` (30 checks passed) and `7 passed, 0 failed`.
 `signoff/pending` is empty. Every 2.0 figure below comes from that build.
 
 | 1.0 | 2.0 |
