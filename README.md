@@ -190,6 +190,11 @@ Known weaknesses:
   acquisition read port lost 41 ps from the global route to the extraction.
   Its ECO round mended one slew violation and spent 42 minutes routing the
   two nets, one whole-die pass.
+- No single run of `make grade-signoff` from a clean checkout has passed
+  every step yet: the closing run's sign-off step failed on `record`, which
+  a new configuration cannot pass before its first `--record` run, and the
+  steps passed when run again on the same build once the record was
+  committed.
 - The timing models hold no scan timing, since they are written in the
   functional mode. Time scan shift flat.
 
@@ -205,8 +210,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks
 of all three configurations (1.1 and 2.0 on the patched copy that
 `make eco-source` writes), the flow of 1.0 and of 2.0 through global
 placement, the sign-off command's early checks on both placed databases and
-the floorplan checks of both with their planted faults. It took 11 minutes
-47 seconds, 13 steps passed, from a clean clone of 2110b9f with an empty
+the floorplan checks of both with their planted faults. It took 12 minutes
+38 seconds, 13 steps passed, from a clean clone of d908fbf with an empty
 HOME.
 
 `make grade-signoff` rebuilds and signs off release 2.0 alone from a clean
