@@ -185,9 +185,10 @@ The steps of ``make grade-signoff`` after the sign-off command, all passed:
   compares with it.
 - ``grade-check-views-fails``: the VDD strap moved by 0.108 um was rejected.
 
-The comparison function of ``flow/limonite_map_1ghz/check_views.py`` was
-also run alone on this run's LEF against 1.1's LEF from the 1.x closing
-build (runs record 10): size, 132 signal pins and 34 supply shapes equal.
+``make grade-check-views`` was also run on this build at 81971dd with
+``GRADE_RELEASED_LEF`` set to 1.1's LEF from the 1.x closing build (runs
+record 10), as ``make signoff`` sets it: size, 132 signal pins and 34 supply
+shapes equal, and every view read back (``PASS views``).
 ``make signoff`` with all three releases, which would take about 3 h 35 min
 for 1.x and 3 h for the grade and which makes that comparison in its views
 check, was not run.
