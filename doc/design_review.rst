@@ -156,8 +156,9 @@ repository and the grade's locked limits and plan.
      - serious
      - The grade has its own sign-off target, ``make grade-signoff``, which is
        its release run. ``make signoff`` still runs every release.
-     - The closing run of ``make grade-signoff`` from a clean checkout, with
-       its time and peak memory (runs record 13).
+     - The runs of ``make grade-signoff`` from clean checkouts of 2110b9f
+       and a1db706, with their times and peak memory (runs records 13 and
+       14); the second passed every step in 3 h 0 min.
    * - G4
      - The flow SDC gives ``scan_en`` four cycles, 4.7 ns at 1.176 ns within
        the 5 ns shift period. At 1.0 ns that is 4.0 ns, and the integration

@@ -24,23 +24,25 @@ Status
 ~~~~~~
 
 Release 2.0 is signed off. One ``make grade-signoff`` from a clean checkout
-of commit 2110b9f with an empty build folder built every stage, the views
-and the grade's checks in 3 hours 2 minutes (the run record "1 GHz grade:
-closing run"). Every own check with its planted fault passed, and the
-sign-off command passed 29 of its 30 checks, failing only ``record``, since
-the configuration had no row in ``runs/signoff.csv`` yet. ``signoff run
-signoff/limonite_map_1ghz.toml --record`` on that build gave ``SIGNOFF
-PASS`` with 29 checks passed and wrote the figures, committed in 780c8c5,
-and ``--release`` at 780c8c5 gave ``SIGNOFF PASS`` with 30 checks passed and
-release true. ``make grade-signoff`` run again on that build at d908fbf
-rebuilt no stage and passed every step, the sign-off command with 30 checks
-passed. ``signoff/pending`` is empty.
+of commit a1db706 with an empty build folder built every stage, the views
+and the grade's checks, and passed every step in 3 hours 0 minutes: the
+sign-off command with ``SIGNOFF PASS`` and 30 checks passed (lock and
+record among them), and every own check with its planted fault (the run
+record "1 GHz grade: release run from a clean checkout of a1db706").
+``signoff run signoff/limonite_map_1ghz.toml --release`` on that build gave
+``SIGNOFF PASS`` with release true. ``signoff/pending`` is empty.
+
+The first such run, from a clean checkout of 2110b9f (the run record "1 GHz
+grade: closing run"), made the same databases. Its sign-off step failed on
+``record`` alone, since the configuration had no row in
+``runs/signoff.csv`` before its first ``--record`` run; that run's figures
+are the committed record, which the run at a1db706 then matched.
 
 Figures
 ~~~~~~~
 
 =================================  ===========================  ============================
-figure                             limit                        2.0, closing run
+figure                             limit                        2.0, release run
 =================================  ===========================  ============================
 setup slack, functional SS         0 or more at 1.000 ns        +23.6 ps (TT +138.7, FF +186.1)
 hold slack, SS / TT / FF           0 or more                    +25.7 / +18.1 / +9.3 ps, both modes
@@ -56,7 +58,7 @@ power on the workload                                           70.4 mW
 What the grade changes in the implementation, and why, is in the back-end
 guide (synthesis, threshold plan, released scripts under the grade's
 settings) and the physical design guide (reset tree, fill ceilings, chain
-ends). The runs that decided it are runs records 11 to 13.
+ends). The runs that decided it are runs records 11 to 14.
 
 Known weaknesses of 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -71,11 +73,6 @@ Known weaknesses of 2.0
 - The ECO round found one slew violation after routing and took 42 minutes
   to route the two nets of its buffer, since each routing session passes
   over the whole die.
-- The closing run's own sign-off step failed on ``record`` alone, since a
-  configuration's first run has no row to compare with. The separate
-  ``--record`` run on the same build passed, and its figures are committed;
-  the steps run again with them passed, but on the same build, so no single
-  run from a clean checkout has yet passed every step.
 - ``make signoff`` with all three releases, about six and a half hours,
   has not been run.
 - The released views check prints the released mode SDC's name in two of
@@ -130,10 +127,8 @@ releases with their planted faults, 9 steps passed and none failed, in 3
 hours 35 minutes (the run record "Closing run from a clean checkout of
 336a896"). ``signoff run signoff/limonite_map-1.1.toml --release`` at the
 same commit on that database gave ``SIGNOFF PASS`` with 30 checks passed and
-release true. ``make grade-signoff`` run again on that build at d908fbf
-rebuilt no stage and passed every step, the sign-off command with 30 checks
-passed. ``signoff/pending`` is empty. The figures below come from that
-run.
+release true. ``signoff/pending`` is empty. The figures below come from
+that run.
 
 ECO figures
 ~~~~~~~~~~~

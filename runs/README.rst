@@ -281,3 +281,13 @@ table.
      - 0 / 0
      - 59,822, 58.8%
      - ``13_grade_closing_run.rst``
+   * - ``make grade-signoff`` from a clean checkout, record committed
+     - a1db706
+     - every stage and step, 7 of 7 in 3 h 0 min; sign-off PASS (30 checks, lock and record compared); ``--release`` PASS; databases equal to those of 2110b9f
+     - +23.6
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 / 0
+     - 59,822, 58.8%
+     - ``14_grade_release_run.rst``

@@ -21,18 +21,18 @@ minutes, `SIGNOFF PASS` for both configurations (29 and 30 checks passed),
 every own check of both releases with its planted fault passed, and `signoff
 run --release` passed on both. Every 1.x figure below comes from that run.
 
-Release 2.0 is signed off on the build of one run of `make grade-signoff`
-from a clean checkout of 2110b9f (`runs/13_grade_closing_run.rst`): every
-stage, every own check with its planted fault and 29 of the sign-off
-command's 30 checks passed in that run, in 3 hours 2 minutes. Its one failed
-check was `record`, because the new configuration had no row in
-`runs/signoff.csv` yet. `signoff run --record` on the same build then gave
-`SIGNOFF PASS` (29 passed, 19 figures written and committed in 780c8c5), and
-`signoff run signoff/limonite_map_1ghz.toml --release` at 780c8c5 gave
-`SIGNOFF PASS` with 30 checks passed, record compared, release true.
-`make grade-signoff` run again on that build at d908fbf, with no stage
-redone, gave `SIGNOFF PASS` (30 checks passed) and `7 passed, 0 failed`.
-`signoff/pending` is empty. Every 2.0 figure below comes from that build.
+Release 2.0 is signed off, from one run of `make grade-signoff` from a
+clean checkout of commit a1db706 (`runs/14_grade_release_run.rst`): 3 hours
+0 minutes, every stage rebuilt, `SIGNOFF PASS` with 30 checks passed (lock
+and record compared among them), every own check of the grade with its
+planted fault passed, 7 of 7 steps. `signoff run
+signoff/limonite_map_1ghz.toml --release` on that build then gave `SIGNOFF
+PASS`, release true, with `signoff/pending` empty. Its databases equal those
+of the grade's first closing run from a clean checkout of 2110b9f
+(`runs/13_grade_closing_run.rst`), whose sign-off step had failed only on
+`record`, since the new configuration had no row in `runs/signoff.csv`
+before its first `--record` run. Every 2.0 figure below comes from these two
+runs, which gave the same figures.
 
 | 1.0 | 2.0 |
 |---|---|
@@ -82,8 +82,9 @@ as for 1.0:
 
 Release 2.0 against its own locked limits (`signoff/limonite_map_1ghz.limits.toml`),
 beside 1.1. The 2.0 figures come from the sign-off command and the project's
-checks in the closing run of `make grade-signoff` from a clean checkout of
-2110b9f (`runs/13_grade_closing_run.rst`), unless the row says otherwise:
+checks in the runs of `make grade-signoff` from clean checkouts of 2110b9f
+and a1db706 (`runs/13_grade_closing_run.rst`, `runs/14_grade_release_run.rst`),
+which gave the same figures, unless the row says otherwise:
 
 | target | limit, 2.0 | measured, 2.0 | measured, 1.1 |
 |---|---|---|---|
@@ -132,8 +133,8 @@ views and the routing check's planted short. `signoff run
 signoff/limonite_map-1.1.toml --release` gave `SIGNOFF PASS` with 30 checks
 passed.
 
-Release 2.0 is signed off on the build of the grade's closing run, as the
-top of this README says. It implements 1.1's RTL, bench and cases from
+Release 2.0 is signed off from the grade's release run from a clean
+checkout of a1db706, as the top of this README says. It implements 1.1's RTL, bench and cases from
 synthesis at 1.000 ns with the released synthesis settings and the released
 stage scripts, plus a reset buffer tree from `rst_n`'s input buffer (61
 cells in four levels for 397 loads), the fast flavour on the 255 flops and
@@ -190,11 +191,6 @@ Known weaknesses:
   acquisition read port lost 41 ps from the global route to the extraction.
   Its ECO round mended one slew violation and spent 42 minutes routing the
   two nets, one whole-die pass.
-- No single run of `make grade-signoff` from a clean checkout has passed
-  every step yet: the closing run's sign-off step failed on `record`, which
-  a new configuration cannot pass before its first `--record` run, and the
-  steps passed when run again on the same build once the record was
-  committed.
 - The timing models hold no scan timing, since they are written in the
   functional mode. Time scan shift flat.
 
@@ -215,10 +211,11 @@ the floorplan checks of both with their planted faults. It took 12 minutes
 HOME.
 
 `make grade-signoff` rebuilds and signs off release 2.0 alone from a clean
-checkout. Measured at 2110b9f: 3 hours 2 minutes, 99 minutes of it in
-detailed routing with 12 threads (24.3 GB, the largest process 24.9 GB) and
-42 minutes in the ECO round's routing, and 22 minutes for the
-sign-off command and the own checks. `make signoff` rebuilds and signs off
+checkout. Measured at a1db706: 3 hours 0 minutes, 99 minutes of it in
+detailed routing with 12 threads (24.2 GB by the router's count), 42
+minutes in the ECO round's routing (the largest process, 25.7 GB), and 21
+minutes for the sign-off command and the own checks; the machine's memory
+in use peaked at 25.8 GB. `make signoff` rebuilds and signs off
 every release, one detailed routing at a time, since two need more than the
 machine's 48 GB. Its 1.x part took 3 hours 35 minutes at 336a896 (the ECO's
 routing session 26.5 GB); with the grade it needs about six and a half
