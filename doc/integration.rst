@@ -355,7 +355,10 @@ the 2.0 macro where the 1.1 macro would go, with the same connections and
 supply mesh. Its views have the same names and are in
 ``build/limonite_map_1ghz/views``, with the timing models written at
 1.000 ns. The figures below come from the grade's closing run (runs record
-13), from sign-off unless marked.
+13), from sign-off unless marked; its release run from a clean checkout of
+a1db706 (runs record 14) made the same databases and views (the GDS apart
+from its time stamps) and the same sign-off figures. In ``make signoff``
+the grade's LEF was also found equal to 1.1's in pins and supply shapes.
 
 ==============================================  ======  ======  ======  ==========
 figure                                          SS      TT      FF      source

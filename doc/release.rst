@@ -73,8 +73,11 @@ Known weaknesses of 2.0
 - The ECO round found one slew violation after routing and took 42 minutes
   to route the two nets of its buffer, since each routing session passes
   over the whole die.
-- ``make signoff`` with all three releases, about six and a half hours,
-  has not been run.
+- One ``make signoff`` that rebuilds all three releases from a clean
+  checkout, about six and a half hours, has not been run. Its steps passed
+  on the clean builds of 336a896 and a1db706 put together, with no stage
+  redone, in 57 minutes: ``SIGNOFF PASS`` for all three and the grade's LEF
+  equal to 1.1's in pins and supply shapes.
 - The released views check prints the released mode SDC's name in two of
   its progress lines, although the grade's wrapper gives it the grade's
   SDC, as its first line says.

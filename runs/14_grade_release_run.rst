@@ -104,3 +104,27 @@ faults rejected:
   to those of the LEF written from the 1.0 power-grid database, and every
   view read back; worst ``rst_n`` +23.28 ps flat and through the SS model.
   Its planted fault, the VDD strap moved by 0.108 um, failed.
+
+``make signoff`` on the two clean builds
+----------------------------------------
+
+``make signoff`` was then run at a1db706 in a third clone, on one build
+folder made of the two clean runs' builds put together by copy: 1.0 and 1.1
+from the clean run of 336a896 (runs record 10; its 1.0 power-grid database
+equals this run's byte for byte) and the grade from this run. It redid no
+stage, since no stage input had changed, and ran every sign-off step of the
+three releases in 57 min 10 s, the largest process 8.6 GB::
+
+    SIGNOFF PASS limonite_map: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS limonite_map-1.1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS limonite_map_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    views: comparing build/limonite_map_1ghz/views/limonite_map.lef with build/limonite_map-1.1/views/limonite_map.lef
+    pass released lef pins: 132 pins with 132 shapes, each as released
+    pass released lef supply: 2 supply with 34 shapes, each as released
+    10 passed, 0 failed
+
+Every own check of the three releases passed, and each planted fault was
+rejected. This shows the steps of ``make signoff`` with all three releases
+and the grade's LEF compared with 1.1's; it is not a rebuild. One
+``make signoff`` that rebuilds all three releases from a clean checkout,
+about 3 h 35 min for 1.x and 3 h for the grade, has not been run.

@@ -291,3 +291,13 @@ table.
      - 0 / 0
      - 59,822, 58.8%
      - ``14_grade_release_run.rst``
+   * - ``make signoff`` on the clean builds of 336a896 (1.x) and a1db706 (grade)
+     - a1db706
+     - no stage redone; SIGNOFF PASS for 1.0 (29 checks), 1.1 (30) and 2.0 (30), grade LEF equal to 1.1's, every own check, 10 of 10 steps, 57 min
+     - +23.6 (2.0)
+     - 0
+     - +9.3 (2.0, FF)
+     - 0
+     - 0 / 0
+     -
+     - ``14_grade_release_run.rst``

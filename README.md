@@ -156,8 +156,12 @@ integration notes (`doc/integration.rst`), one `make signoff` from a clean
 checkout that rebuilds and signs off 1.0 and 1.1, and one
 `make grade-signoff` from a clean checkout for 2.0.
 
-Open: a run of `make signoff` with all three releases, which has not been
-made.
+Open: one `make signoff` that rebuilds all three releases from a clean
+checkout (about six and a half hours) has not been run. Its steps passed at
+a1db706 on the clean builds of 336a896 and a1db706 put together, with no
+stage redone: `SIGNOFF PASS` for 1.0, 1.1 and 2.0, the grade's LEF pins and
+supply shapes equal to 1.1's, every own check, 10 of 10 steps in 57 minutes
+(`runs/14_grade_release_run.rst`).
 
 Known weaknesses:
 
