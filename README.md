@@ -210,8 +210,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks
 of all three configurations (1.1 and 2.0 on the patched copy that
 `make eco-source` writes), the flow of 1.0 and of 2.0 through global
 placement, the sign-off command's early checks on both placed databases and
-the floorplan checks of both with their planted faults. It took 12 minutes
-38 seconds, 13 steps passed, from a clean clone of d908fbf with an empty
+the floorplan checks of both with their planted faults. It took 11 minutes
+10 seconds, 13 steps passed, from a clean clone of 5996838 with an empty
 HOME.
 
 `make grade-signoff` rebuilds and signs off release 2.0 alone from a clean
