@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size ceiling, twice the 52,000-cell estimate
-cells = 104000
+# planned size, about 52,000 placed cells
+cells = 52000
 
 # functional clock, 1 GHz at SS
 [[timing.clock]]
