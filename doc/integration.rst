@@ -233,7 +233,8 @@ Scan is full and muxed, with eight chains, chain *i* from ``scan_in[i]`` to
 output, so every stage inverts. A bit shifted in at cycle *t* leaves a chain
 of *L* flops at cycle *t* + *L* - 1, inverted when *L* is odd. Each chain
 ends on a flop that ``rst_n`` resets, so ``scan_out`` is known from the first
-cycle after reset.
+cycle after reset. After scan shift, reset the macro before its outputs are
+used (interface document, section "Reset").
 
 =====  ======  ========  ==============================================  =======================================
 chain  flops   inverts   first flop                                      last flop

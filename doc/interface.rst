@@ -4,8 +4,9 @@ Limonite-MAP interface
 ``limonite_map`` has one clock, ``clk``, and one synchronous active-low reset,
 ``rst_n``. Both streams are valid-only and carry no backpressure: every input
 cycle is a slot, and every slot reappears at the outputs exactly ``LATENCY``
-cycles later, in the same order. The arithmetic behind the LLRs is given in
-the specification.
+cycles later, in the same order. ``clk`` may be stopped at either level
+between edges, and every register and SRAM keeps its state. The arithmetic
+behind the LLRs is given in the specification.
 
 Ports
 -----
@@ -81,7 +82,7 @@ ports                  budget at SS, counted from the mean clock arrival at the 
 ``scan_*``             shift mode only, 5 ns period
 =====================  ===========================================================
 
-Every input and output has one buffer between the pin and its register.
+Every output has one buffer between its register and the pin.
 
 Frames
 ------
@@ -124,17 +125,17 @@ the output in the read's own slot.
 Registers
 ~~~~~~~~~
 
-=======  ================  ======  =======  ==================================================
+=======  ================  ======  =======  ================================================================
 address  name              access  reset    contents
-=======  ================  ======  =======  ==================================================
+=======  ================  ======  =======  ================================================================
 0x00     ``ID``            RO      0x4C4D   identification
 0x01     ``WINDOW``        RO      16       window length in symbols slots (the RTL parameter)
 0x02     ``FRAME_LENGTH``  RW      0x0200   symbols per frame, 0 for no limit
 0x03     ``LLR_SCALE``     RW      4        [3:0] LLR scale in eighths, [15:4] read as 0
-0x04     ``STATUS``        RW1C    0        [0] DROPPED, [1] SHORT_FRAME, [2] BAD_ADDRESS
+0x04     ``STATUS``        RW1C    0        [0] DROPPED, [1] SHORT_FRAME, [2] BAD_ADDRESS, [15:3] read as 0
 0x05     ``DROP_COUNT``    RO/WC   0        dropped symbols, saturating at 0xFFFF
 0x06     ``FRAME_COUNT``   RO/WC   0        frame starts, saturating at 0xFFFF (release 1.1 on)
-=======  ================  ======  =======  ==================================================
+=======  ================  ======  =======  ================================================================
 
 RO registers ignore writes. A write to ``STATUS`` clears the bits written as 1.
 A write of any value to ``DROP_COUNT`` or ``FRAME_COUNT`` clears it. A read or
@@ -186,10 +187,16 @@ Reset
 -----
 
 ``rst_n`` is sampled at the rising edge of ``clk``. Reset must be held low
-for at least 1 cycle. While it is low, no slot is accepted and the outputs
-show idle slots. Reset clears every control register, the slot tags, the
-frame state and the configuration registers to their reset values, and
-discards every slot in flight: no output word appears for a slot sampled
-before reset. The first edge with ``rst_n`` high samples slot 0 of window 0,
-and a word in that cycle is accepted. The datapath registers and the SRAMs
-are not reset, and no output depends on them until they are written.
+for at least 1 cycle. Reset acts at the first rising edge that samples
+``rst_n`` low. From just after that edge the outputs show idle slots, and no
+slot is accepted until an edge samples ``rst_n`` high. Reset clears every
+control register, the slot tags, the frame state and the configuration
+registers to their reset values, and discards every slot in flight: no output
+word appears for a slot sampled before reset. The first edge with ``rst_n``
+high samples slot 0 of window 0, and a word in that cycle is accepted. The
+datapath registers and the SRAMs are not reset, and no output depends on them
+until they are written.
+
+After power-up and after scan shift the outputs are undefined until the first
+edge that samples ``rst_n`` low with ``scan_en`` low. Reset the macro before
+its outputs are used.
