@@ -18,8 +18,9 @@ database of the closing run of ``make signoff`` at commit f9a8241, which the
 run record "Closure: hold at the SRAM inputs and a local ECO round"
 describes. On that database the sign-off command gave ``SIGNOFF PASS`` and
 the project's own checks passed. The runs of ``make signoff`` from clean
-checkouts of 687e626 and 336a896 gave the same sign-off figures to the last
-digit reported. A few figures were measured on the earlier
+checkouts of 687e626 and 336a896, and the rebuild from a clean checkout of
+94e745e judged against the limits as they now stand, gave the same sign-off
+figures to the last digit reported. A few figures were measured on the earlier
 database of commit 32a20dd and not again, and their source says so.
 
 Release 1.1 adds the ``FRAME_COUNT`` register by an ECO that keeps the

@@ -23,9 +23,17 @@ out), since the neighbours do not change with the grade. Shift stays at
 Status
 ~~~~~~
 
-Release 2.0 is signed off. One ``make grade-signoff`` from a clean checkout
-of commit a1db706 with an empty build folder built every stage, the views
-and the grade's checks, and passed every step in 3 hours 0 minutes: the
+Release 2.0 is open against the locked limits as they stand from commit
+94e745e, whose size bar is 78,000 synthesized cells (1.5 times the planned
+52,000). Under them only the size and lock checks have run, on a rebuild of
+the grade to its global route at 94e745e: both passed, 50,008 cells
+(``SIGNOFF PARTIAL``, the run record "Sign-off under the planned size of
+52,000 cells"). Its whole sign-off needs its layout rebuilt.
+
+Against the limits before 94e745e, whose size bar was 156,000 cells and
+which differ in nothing else, release 2.0 was signed off. One ``make
+grade-signoff`` from a clean checkout of commit a1db706 with an empty build
+folder built every stage, the views and the grade's checks, and passed every step in 3 hours 0 minutes: the
 sign-off command with ``SIGNOFF PASS`` and 30 checks passed (lock and
 record among them), and every own check with its planted fault (the run
 record "1 GHz grade: release run from a clean checkout of a1db706").
@@ -121,8 +129,17 @@ the table of where requests meet.
 Status
 ~~~~~~
 
-Release 1.1 is signed off. One ``make signoff`` from a clean checkout of
-commit 336a896 with an empty build folder rebuilt and signed off 1.0, made
+Release 1.1 is open against the locked limits as they stand from commit
+94e745e. Under them only the size and lock checks have run, on the patched
+synthesis netlist of a rebuild at 94e745e: both passed, 50,008 cells
+(``SIGNOFF PARTIAL``). That rebuild's ECO stage failed: its routing check
+confirmed two corner-spacing markers, and the routing session of its check
+round stopped on DRT-1231, a flop pin without an access point (the run
+record "Sign-off under the planned size of 52,000 cells"). A second attempt
+on the same build stopped on the same error at the same pin.
+
+Against the limits before 94e745e, release 1.1 was signed off. One ``make
+signoff`` from a clean checkout of commit 336a896 with an empty build folder rebuilt and signed off 1.0, made
 1.1 by its ECO on the routed 1.0 database, signed it off with
 ``signoff/limonite_map-1.1.toml`` (``SIGNOFF PASS``, 30 checks passed, lock
 and record among them) and ran every one of the project's own checks of both
@@ -228,8 +245,15 @@ power, clock, time and test it.
 Status
 ~~~~~~
 
-Release 1.0 is signed off. Its figures come from the same run of ``make
-signoff`` from a clean checkout of commit 336a896, which rebuilt every 1.0
+Release 1.0 is signed off against the locked limits as they stand from
+commit 94e745e. A rebuild from a clean checkout of 94e745e, with the 1.0
+steps of ``make signoff`` run one by one on it at 38160c0, gave ``SIGNOFF
+PASS`` with 29 checks passed (size 49,851 cells of at most 78,000; lock and
+record compared), every own check with its planted fault, and ``SIGNOFF
+PASS`` with ``--release``, with every sign-off figure equal to the run
+below (the run record "Sign-off under the planned size of 52,000 cells").
+Its figures come from the run of ``make signoff`` from a clean checkout of
+commit 336a896, which rebuilt every 1.0
 stage from RTL to the views in 2 hours 4 minutes. The sign-off command gave
 ``SIGNOFF PASS`` with 29 checks passed, lock and record among them, and
 frozen, antenna, rebuilt, levels and faults not applicable, and every one of

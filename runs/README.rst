@@ -301,3 +301,33 @@ table.
      - 0 / 0
      -
      - ``14_grade_release_run.rst``
+   * - limits with ``cells = 52000``: 1.0 rebuilt from a clean checkout, its ``make signoff`` steps one by one
+     - 94e745e, 38160c0
+     - sign-off (PASS, 29 checks, size 49,851 of at most 78,000 cells, lock and record compared; 29 with ``--release``), 7 of 7 steps; figures equal to 336a896's
+     - +45.7
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 / 0
+     - 58,733, 57.9%
+     - ``15_restored_size_bar.rst``
+   * - the same build: 1.1 by its ECO
+     - 94e745e
+     - ECO stage failed twice: check round 1 confirmed 2 markers, then 1, and its routing session stopped on DRT-1231 at the same flop pin each time; size check of the 1.1 netlist passed (50,008 cells, PARTIAL)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``15_restored_size_bar.rst``
+   * - limits with ``cells = 52000``: 1 GHz grade from a clean checkout to the global route
+     - 94e745e, 38160c0
+     - size and lock checks only (PARTIAL, both passed, 50,008 of at most 78,000 cells); later stages not run
+     -
+     -
+     -
+     -
+     -
+     - 52,091 after synthesis
+     - ``15_restored_size_bar.rst``

@@ -15,24 +15,42 @@ This README describes three releases (`doc/release.rst`):
 | 1.1 | 850 MHz (1.176 ns) | 1.0 with the `FRAME_COUNT` register (0x06), as a functional ECO on the routed 1.0 database | the PHY clock is 850 MHz |
 | 2.0 | 1 GHz (1.000 ns) | 1.1's RTL implemented again from synthesis at 1 GHz, drop-in for the 1.1 macro | the PHY clock is 1 GHz |
 
-Releases 1.0 and 1.1 are signed off, from one run of `make signoff` from a
-clean checkout of commit 336a896 (`runs/10_closing_run.rst`): 3 hours 35
-minutes, `SIGNOFF PASS` for both configurations (29 and 30 checks passed),
-every own check of both releases with its planted fault passed, and `signoff
-run --release` passed on both. Every 1.x figure below comes from that run.
+The sign-off limits are the locked files at commit 94e745e, whose size bar
+is 78,000 synthesized cells, 1.5 times the planned 52,000.
 
-Release 2.0 is signed off, from one run of `make grade-signoff` from a
-clean checkout of commit a1db706 (`runs/14_grade_release_run.rst`): 3 hours
-0 minutes, every stage rebuilt, `SIGNOFF PASS` with 30 checks passed (lock
-and record compared among them), every own check of the grade with its
-planted fault passed, 7 of 7 steps. `signoff run
-signoff/limonite_map_1ghz.toml --release` on that build then gave `SIGNOFF
-PASS`, release true, with `signoff/pending` empty. Its databases equal those
-of the grade's first closing run from a clean checkout of 2110b9f
-(`runs/13_grade_closing_run.rst`), whose sign-off step had failed only on
-`record`, since the new configuration had no row in `runs/signoff.csv`
-before its first `--record` run. Every 2.0 figure below comes from these two
-runs, which gave the same figures.
+Release 1.0 is signed off against them (`runs/15_restored_size_bar.rst`).
+It was rebuilt from a clean checkout of 94e745e, and the steps of `make
+signoff` for 1.0 ran one by one on that build at 38160c0: `SIGNOFF PASS`
+with 29 checks passed (49,851 cells against the size bar; lock and record
+compared), every own check with its planted fault, and `signoff run
+--release` passed. Its figures equal those of the run of `make signoff` from
+a clean checkout of 336a896 (`runs/10_closing_run.rst`) to the last digit
+reported, and every 1.0 figure below comes from both runs.
+
+Release 1.1 is not yet judged against these limits as a whole. Its
+synthesized netlist passes the size check, 50,008 cells against 78,000
+(`signoff run --only size,lock`, `SIGNOFF PARTIAL`), but the rebuild of its
+ECO stage failed: the stage's routing check confirmed two new corner-spacing
+markers, and the routing session of its check round stopped on DRT-1231, a
+flop pin without an access point. A second attempt on the same build
+confirmed another marker, and its check round's session stopped on the same
+error at the same pin. Against the limits before
+94e745e, whose size bar was 156,000 cells and which differ in nothing else,
+1.1 was signed off from the run of `make signoff` from a clean checkout of
+336a896 (`runs/10_closing_run.rst`): `SIGNOFF PASS` with 30 checks passed,
+every own check with its planted fault, and `--release` passed. Every 1.1
+figure below comes from that run.
+
+Release 2.0 is not yet judged against these limits as a whole. Its
+synthesized netlist passes the size check, 50,008 cells against 78,000
+(`signoff run --only size,lock` at 38160c0, `SIGNOFF PARTIAL`), but its
+whole sign-off needs its layout rebuilt, which did not fit beside the 1.x
+rebuild on this machine. Against the limits before 94e745e, whose size bar
+was 156,000 cells and which differ in nothing else, 2.0 was signed off by
+one run of `make grade-signoff` from a clean checkout of a1db706
+(`runs/14_grade_release_run.rst`): 3 hours 0 minutes, every stage rebuilt,
+`SIGNOFF PASS` with 30 checks passed, every own check with its planted
+fault, and `--release` passed. Every 2.0 figure below comes from that run.
 
 | 1.0 | 2.0 |
 |---|---|
@@ -44,7 +62,7 @@ Figures come from the sign-off command and the project's checks in that run,
 unless the row says otherwise. Figures that touch an SRAM rest on the
 fakeram's typical-only Liberty and are estimates.
 
-| target | limit | measured, 1.0, clean run at 336a896 |
+| target | limit | measured, 1.0, clean runs at 336a896 and 94e745e |
 |---|---|---|
 | clock, SS 0.63 V 100 C | 1.176 ns (850 MHz) | setup slack +45.7 ps at SS, +182.4 at TT, +246.3 at FF, TNS 0 |
 | setup uncertainty, OCV | 35 ps, 5% derates | applied in every mode and corner |
@@ -108,17 +126,22 @@ which gave the same figures, unless the row says otherwise:
 
 Release 1.0 is signed off. The clean run at 336a896 rebuilt every stage
 from RTL to the views in 2 hours 4 minutes, 107 of them in detailed routing
-with 12 threads (peak 23.6 GB). The ECO round found nothing to repair, since
+with 12 threads (peak 23.6 GB); the rebuild at 94e745e took 2 hours 52
+minutes, 145 of them in detailed routing, on a slower machine, and gave the
+same sign-off figures. The ECO round found nothing to repair, since
 hold at FF was +7.3 ps after extraction. The sign-off command gave
 `SIGNOFF PASS` with 29 checks passed, and the project's own checks passed
 (the floorplan and scan targets, the scan flush of all eight chains, the
 four-state reset check, the layout targets, the register file, the
 clock-tree slew, and the read-back of every hand-off view), each of their
 planted-fault runs failing as it should. `signoff run --release` on the same
-database gave `SIGNOFF PASS` with 29 checks passed. RTL is frozen at commit
-bb55d70.
+database gave `SIGNOFF PASS` with 29 checks passed. Both runs gave these
+verdicts, the second against the limits as they now stand. RTL is frozen at
+commit bb55d70.
 
-Release 1.1 is signed off from the same run. The ECO stage found the 18
+Release 1.1 was signed off from the run at 336a896, against the limits
+before 94e745e; against the limits as they now stand it is open, as the top
+of this README says. In that run the ECO stage found the 18
 changed and 17 new registers by proof on generic netlists of both RTLs,
 copied their cones from the patched synthesis into the routed 1.0 database,
 removed 79 gates left without a load, put the 16 new flops on scan chain 1
@@ -133,8 +156,9 @@ views and the routing check's planted short. `signoff run
 signoff/limonite_map-1.1.toml --release` gave `SIGNOFF PASS` with 30 checks
 passed.
 
-Release 2.0 is signed off from the grade's release run from a clean
-checkout of a1db706, as the top of this README says. It implements 1.1's RTL, bench and cases from
+Release 2.0 was signed off from the grade's release run from a clean
+checkout of a1db706, against the limits before 94e745e; against the limits
+as they now stand it is open, as the top of this README says. It implements 1.1's RTL, bench and cases from
 synthesis at 1.000 ns with the released synthesis settings and the released
 stage scripts, plus a reset buffer tree from `rst_n`'s input buffer (61
 cells in four levels for 397 loads), the fast flavour on the 255 flops and
@@ -153,15 +177,25 @@ flow with its reset tree, threshold plan and chain ends, the hand-off views
 and their read-back, the power grid, routing with no violation, the
 project's own checks, CI (`make ci`, all three configurations), the
 integration notes (`doc/integration.rst`), one `make signoff` from a clean
-checkout that rebuilds and signs off 1.0 and 1.1, and one
-`make grade-signoff` from a clean checkout for 2.0.
+checkout that rebuilt and signed off 1.0 and 1.1 and one `make
+grade-signoff` from a clean checkout for 2.0 (both against the limits before
+94e745e), and 1.0's sign-off against the limits as they now stand.
 
-Open: one `make signoff` that rebuilds all three releases from a clean
-checkout (about six and a half hours) has not been run. Its steps passed at
-a1db706 on the clean builds of 336a896 and a1db706 put together, with no
-stage redone: `SIGNOFF PASS` for 1.0, 1.1 and 2.0, the grade's LEF pins and
-supply shapes equal to 1.1's, every own check, 10 of 10 steps in 57 minutes
-(`runs/14_grade_release_run.rst`).
+Open:
+
+- 1.1 and 2.0 against the limits as they now stand. Only their size and
+  lock checks have run (`SIGNOFF PARTIAL`, both passed). 1.1 needs an ECO
+  stage whose check-round routing sessions do not stop on DRT-1231 (the
+  same flop pin in two attempts); 2.0 needs its layout rebuilt, about four
+  hours on this machine, one routing session at a time.
+- One `make signoff` that rebuilds all three releases from a clean
+  checkout (about six and a half hours on the earlier machine; 1.0's stages
+  took 1.35 times as long on this one) has not been run. Its steps passed at
+  a1db706, against the limits before 94e745e, on the clean builds of
+  336a896 and a1db706 put together, with no stage redone: `SIGNOFF PASS`
+  for 1.0, 1.1 and 2.0, the grade's LEF pins and supply shapes equal to
+  1.1's, every own check, 10 of 10 steps in 57 minutes
+  (`runs/14_grade_release_run.rst`).
 
 Known weaknesses:
 
@@ -172,13 +206,17 @@ Known weaknesses:
   all mutants and 70% of control-logic mutants, exactly at that bar, in both
   releases. The clock-gate bench that kills the last seven reaches inside the
   design, so it runs only as an extra bench.
-- The ECO's routing sessions are not repeatable: on the same clean 1.0 build
-  three runs left different markers after their first session (two of them
-  stopped the ECO stage before commit b590c83, this one none). The check
-  rounds of b590c83, which take up the neighbours of a confirmed marker for
-  up to three more sessions, were not needed in the closing run and have only
-  been run by hand as one check on a planted fault, so whether they converge
-  on a real marker is not shown.
+- The ECO's routing sessions are not repeatable, and the 1.1 ECO stage does
+  not always finish: on clean 1.0 builds four runs left different markers
+  after their first session. The check rounds of b590c83 take up the nets
+  of a confirmed marker and their neighbours for up to three more sessions.
+  In the rebuild at 94e745e the first round confirmed two corner-spacing
+  markers (M2 at `net2652`, M3 at `net2519`), took up 22 nets, and its
+  routing session stopped on DRT-1231, no access point for the D pin of
+  `u_branch_rf.g_entry[10].inverted_q[7]`, so the stage failed
+  (`runs/15_restored_size_bar.rst`). A second attempt confirmed another
+  marker (M4 at `_34271_`), took up 14 nets, and stopped on the same pin.
+  The rounds do not converge as they stand.
 - An ECO round costs about 20 to 35 minutes of detailed routing for any
   patch, since the router's first pass covers the whole die. The kept wires
   of a database that went through a round stay FIXED, and the router does
