@@ -359,8 +359,11 @@ supply mesh. Its views have the same names and are in
 1.000 ns. The figures below come from the grade's closing run (runs record
 13), from sign-off unless marked; its release run from a clean checkout of
 a1db706 (runs record 14) made the same databases and views (the GDS apart
-from its time stamps) and the same sign-off figures. In ``make signoff``
-the grade's LEF was also found equal to 1.1's in pins and supply shapes.
+from its time stamps) and the same sign-off figures. A rebuild from the
+global route of a clean checkout of 94e745e, judged against the limits as
+they now stand (runs record 16), gave the same sign-off figures to the last
+digit reported. In ``make signoff`` the grade's LEF was also found equal to
+1.1's in pins and supply shapes.
 
 ==============================================  ======  ======  ======  ==========
 figure                                          SS      TT      FF      source

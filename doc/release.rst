@@ -23,12 +23,17 @@ out), since the neighbours do not change with the grade. Shift stays at
 Status
 ~~~~~~
 
-Release 2.0 is open against the locked limits as they stand from commit
-94e745e, whose size bar is 78,000 synthesized cells (1.5 times the planned
-52,000). Under them only the size and lock checks have run, on a rebuild of
-the grade to its global route at 94e745e: both passed, 50,008 cells
-(``SIGNOFF PARTIAL``, the run record "Sign-off under the planned size of
-52,000 cells"). Its whole sign-off needs its layout rebuilt.
+Release 2.0 is signed off against the locked limits as they stand from
+commit 94e745e, whose size bar is 78,000 synthesized cells (1.5 times the
+planned 52,000). The grade's layout was rebuilt from the global route of a
+clean checkout of 94e745e, and at commit 4644235 ``make grade-signoff``
+passed 7 of 7 steps: the sign-off command with ``SIGNOFF PASS`` and 30
+checks passed (size 50,008 cells of at most 78,000; lock and record
+compared), and every own check with its planted fault. ``signoff run
+signoff/limonite_map_1ghz.toml --release`` gave ``SIGNOFF PASS`` with
+release true. Every sign-off figure equals that of the release run below
+(the run record "Sign-off under the planned size of 52,000 cells: 2.0, and
+a third 1.1 attempt").
 
 Against the limits before 94e745e, whose size bar was 156,000 cells and
 which differ in nothing else, release 2.0 was signed off. One ``make
@@ -38,7 +43,8 @@ sign-off command with ``SIGNOFF PASS`` and 30 checks passed (lock and
 record among them), and every own check with its planted fault (the run
 record "1 GHz grade: release run from a clean checkout of a1db706").
 ``signoff run signoff/limonite_map_1ghz.toml --release`` on that build gave
-``SIGNOFF PASS`` with release true. ``signoff/pending`` is empty.
+``SIGNOFF PASS`` with release true. ``signoff/pending`` is empty. The
+figures below come from both runs.
 
 The first such run, from a clean checkout of 2110b9f (the run record "1 GHz
 grade: closing run"), made the same databases. Its sign-off step failed on
@@ -58,7 +64,7 @@ setup slack, shift SS              0 or more at 5.0 ns          +2,206 ps
 port skew at SS                    at most 50 ps                30.1 ps
 static drop, VDD / VSS             at most 3%                   1.39% / 1.52%
 SLVT cells                         at most 32%                  0.6% (353 of 59,822)
-fill at the floorplan, routed      at most 60%, 70%             52.0%, 58.8%
+fill at the floorplan, routed      at most 60%, 70%             52.0%, 58.5%
 router violations, DRC             none, none beyond stock      0, 0
 power on the workload                                           70.4 mW
 =================================  ===========================  ============================
@@ -132,11 +138,12 @@ Status
 Release 1.1 is open against the locked limits as they stand from commit
 94e745e. Under them only the size and lock checks have run, on the patched
 synthesis netlist of a rebuild at 94e745e: both passed, 50,008 cells
-(``SIGNOFF PARTIAL``). That rebuild's ECO stage failed: its routing check
-confirmed two corner-spacing markers, and the routing session of its check
-round stopped on DRT-1231, a flop pin without an access point (the run
-record "Sign-off under the planned size of 52,000 cells"). A second attempt
-on the same build stopped on the same error at the same pin.
+(``SIGNOFF PARTIAL``). That rebuild's ECO stage failed three times: each
+time its routing check confirmed a new marker, and the routing session of
+its check round stopped on DRT-1231, no access point for the D pin of the
+same register-file flop (the run records "Sign-off under the planned size
+of 52,000 cells" and "Sign-off under the planned size of 52,000 cells: 2.0,
+and a third 1.1 attempt").
 
 Against the limits before 94e745e, release 1.1 was signed off. One ``make
 signoff`` from a clean checkout of commit 336a896 with an empty build folder rebuilt and signed off 1.0, made

@@ -331,3 +331,23 @@ table.
      -
      - 52,091 after synthesis
      - ``15_restored_size_bar.rst``
+   * - limits with ``cells = 52000``: 1 GHz grade, the build of record 15 from the global route on
+     - 4644235
+     - sign-off (PASS, 30 checks, size 50,008 of at most 78,000 cells, lock and record compared; 30 with ``--release``), ``make grade-signoff`` 7 of 7 steps; figures equal to a1db706's
+     - +23.6
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 / 0
+     - 59,822, 58.8%
+     - ``16_grade_signoff_52000.rst``
+   * - the 1.x build of record 15: 1.1 ECO stage, third attempt
+     - 4644235
+     - ECO stage failed: check round 1 confirmed 1 marker, took up 8 nets, and its routing session stopped on DRT-1231 at the same flop pin as before
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``16_grade_signoff_52000.rst``

@@ -27,30 +27,28 @@ compared), every own check with its planted fault, and `signoff run
 a clean checkout of 336a896 (`runs/10_closing_run.rst`) to the last digit
 reported, and every 1.0 figure below comes from both runs.
 
+Release 2.0 is signed off against them (`runs/16_grade_signoff_52000.rst`).
+The grade's layout was rebuilt at 4644235 from the global route of a clean
+checkout of 94e745e, and `make grade-signoff` passed 7 of 7 steps: `SIGNOFF
+PASS` with 30 checks passed (50,008 cells against the size bar; lock and
+record compared), and every own check of the grade with its planted fault.
+`signoff run --release` passed. Its figures equal those of the grade's
+release run from a clean checkout of a1db706
+(`runs/14_grade_release_run.rst`) to the last digit reported, and every
+2.0 figure below comes from both runs.
+
 Release 1.1 is not yet judged against these limits as a whole. Its
 synthesized netlist passes the size check, 50,008 cells against 78,000
 (`signoff run --only size,lock`, `SIGNOFF PARTIAL`), but the rebuild of its
-ECO stage failed: the stage's routing check confirmed two new corner-spacing
-markers, and the routing session of its check round stopped on DRT-1231, a
-flop pin without an access point. A second attempt on the same build
-confirmed another marker, and its check round's session stopped on the same
-error at the same pin. Against the limits before
-94e745e, whose size bar was 156,000 cells and which differ in nothing else,
-1.1 was signed off from the run of `make signoff` from a clean checkout of
-336a896 (`runs/10_closing_run.rst`): `SIGNOFF PASS` with 30 checks passed,
-every own check with its planted fault, and `--release` passed. Every 1.1
-figure below comes from that run.
-
-Release 2.0 is not yet judged against these limits as a whole. Its
-synthesized netlist passes the size check, 50,008 cells against 78,000
-(`signoff run --only size,lock` at 38160c0, `SIGNOFF PARTIAL`), but its
-whole sign-off needs its layout rebuilt, which did not fit beside the 1.x
-rebuild on this machine. Against the limits before 94e745e, whose size bar
-was 156,000 cells and which differ in nothing else, 2.0 was signed off by
-one run of `make grade-signoff` from a clean checkout of a1db706
-(`runs/14_grade_release_run.rst`): 3 hours 0 minutes, every stage rebuilt,
-`SIGNOFF PASS` with 30 checks passed, every own check with its planted
-fault, and `--release` passed. Every 2.0 figure below comes from that run.
+ECO stage failed three times (`runs/15_restored_size_bar.rst`,
+`runs/16_grade_signoff_52000.rst`): each time the stage's routing check
+confirmed a new marker, and the routing session of its check round stopped
+on DRT-1231, no access point for the same flop pin. Against the limits
+before 94e745e, whose size bar was 156,000 cells and which differ in
+nothing else, 1.1 was signed off from the run of `make signoff` from a clean
+checkout of 336a896 (`runs/10_closing_run.rst`): `SIGNOFF PASS` with 30
+checks passed, every own check with its planted fault, and `--release`
+passed. Every 1.1 figure below comes from that run.
 
 | 1.0 | 2.0 |
 |---|---|
@@ -101,8 +99,9 @@ as for 1.0:
 Release 2.0 against its own locked limits (`signoff/limonite_map_1ghz.limits.toml`),
 beside 1.1. The 2.0 figures come from the sign-off command and the project's
 checks in the runs of `make grade-signoff` from clean checkouts of 2110b9f
-and a1db706 (`runs/13_grade_closing_run.rst`, `runs/14_grade_release_run.rst`),
-which gave the same figures, unless the row says otherwise:
+and a1db706 (`runs/13_grade_closing_run.rst`, `runs/14_grade_release_run.rst`)
+and on the rebuild at 4644235 (`runs/16_grade_signoff_52000.rst`), which
+gave the same figures, unless the row says otherwise:
 
 | target | limit, 2.0 | measured, 2.0 | measured, 1.1 |
 |---|---|---|---|
@@ -114,7 +113,7 @@ which gave the same figures, unless the row says otherwise:
 | input and output budgets | 530 ps in (`rst_n` too), 590 ps out | met, worst `rst_n` +23.3 ps, port skew 32.0 ps against 50 ps | met, port skew 26.4 ps against 58.8 ps |
 | latency, throughput | 84 cycles, 1 symbol per cycle | 80 cycles, 1,000 symbols per 1,000 cycles | the same |
 | outline, pins | 1.1's die, pins and pin order | `[frozen]` against the 1.0 power-grid database: ports, pins, pin order and outline unchanged; LEF pins and supply shapes equal to 1.1's | |
-| fill | at most 60% at the floorplan, 70% routed (grade's floorplan check) | 52.0% and 58.8% | 52.0% and 58.0% |
+| fill | at most 60% at the floorplan, 70% routed (grade's floorplan check) | 52.0% and 58.5% (run at 4644235) | 52.0% and 58.0% |
 | SLVT share | at most 32% | 0.6% (353 of 59,822 cells) | 0.1% |
 | static IR drop | at most 3% per rail, 2.36 mW per SRAM | 1.39% VDD, 1.52% VSS | 1.19% / 1.30% at 2 mW per SRAM |
 | clock | 60 ps clock-pin slew at TT | 38.3 ps, insertion 212 to 281 ps at SS (flow), skew 64.5 ps | 47.6 ps |
@@ -156,9 +155,10 @@ views and the routing check's planted short. `signoff run
 signoff/limonite_map-1.1.toml --release` gave `SIGNOFF PASS` with 30 checks
 passed.
 
-Release 2.0 was signed off from the grade's release run from a clean
-checkout of a1db706, against the limits before 94e745e; against the limits
-as they now stand it is open, as the top of this README says. It implements 1.1's RTL, bench and cases from
+Release 2.0 is signed off, against the limits as they now stand, by the
+run at 4644235, and against the limits before 94e745e by the grade's
+release run from a clean checkout of a1db706, with the same figures. It
+implements 1.1's RTL, bench and cases from
 synthesis at 1.000 ns with the released synthesis settings and the released
 stage scripts, plus a reset buffer tree from `rst_n`'s input buffer (61
 cells in four levels for 397 loads), the fast flavour on the 255 flops and
@@ -166,8 +166,9 @@ clock gates of the paths under 100 ps at placement, and scan chains that end
 off the port registers. Sign-off's `[frozen]` check held ports, pins, pin
 order and outline to the 1.0 power-grid database, and the grade's views
 check held its LEF's pins and supply shapes to a LEF of that database; its
-LEF also equals 1.1's in both. `make grade-checks` and the grade's
-floorplan and views checks passed with their planted faults.
+LEF also equals 1.1's in both (run at a1db706) and 1.0's (run at
+4644235). `make grade-checks` and the grade's floorplan and views checks
+passed with their planted faults.
 
 Closed: the specification and reference model, the full RTL at WINDOW 16,
 the testbench with six runs (seven in 1.1) and a clock-gate bench, coverage
@@ -179,15 +180,15 @@ project's own checks, CI (`make ci`, all three configurations), the
 integration notes (`doc/integration.rst`), one `make signoff` from a clean
 checkout that rebuilt and signed off 1.0 and 1.1 and one `make
 grade-signoff` from a clean checkout for 2.0 (both against the limits before
-94e745e), and 1.0's sign-off against the limits as they now stand.
+94e745e), and the sign-off of 1.0 and 2.0 against the limits as they now
+stand.
 
 Open:
 
-- 1.1 and 2.0 against the limits as they now stand. Only their size and
-  lock checks have run (`SIGNOFF PARTIAL`, both passed). 1.1 needs an ECO
-  stage whose check-round routing sessions do not stop on DRT-1231 (the
-  same flop pin in two attempts); 2.0 needs its layout rebuilt, about four
-  hours on this machine, one routing session at a time.
+- 1.1 against the limits as they now stand. Only its size and lock checks
+  have run (`SIGNOFF PARTIAL`, both passed). It needs an ECO stage whose
+  check-round routing sessions do not stop on DRT-1231 (the same flop pin
+  in three attempts).
 - One `make signoff` that rebuilds all three releases from a clean
   checkout (about six and a half hours on the earlier machine; 1.0's stages
   took 1.35 times as long on this one) has not been run. Its steps passed at
@@ -215,8 +216,12 @@ Known weaknesses:
   routing session stopped on DRT-1231, no access point for the D pin of
   `u_branch_rf.g_entry[10].inverted_q[7]`, so the stage failed
   (`runs/15_restored_size_bar.rst`). A second attempt confirmed another
-  marker (M4 at `_34271_`), took up 14 nets, and stopped on the same pin.
-  The rounds do not converge as they stand.
+  marker (M4 at `_34271_`), took up 14 nets, and stopped on the same pin,
+  and a third (M4 at `net2506`, 8 nets) did the same
+  (`runs/16_grade_signoff_52000.rst`). That pin is on `net2841`, the
+  49-pin net to the D pins of bit 7 of all 48 register-file entries, which
+  the first session routes and no round takes up; a round's first pass over
+  its few open nets left 343, 201 and 162 violations. The rounds do not converge as they stand.
 - An ECO round costs about 20 to 35 minutes of detailed routing for any
   patch, since the router's first pass covers the whole die. The kept wires
   of a database that went through a round stay FIXED, and the router does
@@ -232,7 +237,8 @@ Known weaknesses:
 - 2.0 has 23.6 ps of setup and 9.3 ps of hold to spare (SS and FF), and its
   acquisition read port lost 41 ps from the global route to the extraction.
   Its ECO round mended one slew violation and spent 42 minutes routing the
-  two nets, one whole-die pass.
+  two nets, one whole-die pass (55 minutes on the machine of the run at
+  4644235).
 - The timing models hold no scan timing, since they are written in the
   functional mode. Time scan shift flat.
 
