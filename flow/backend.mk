@@ -43,12 +43,20 @@ $(BUILD)/detail_route.odb: $(BUILD)/detail_route.digest
 	$(call stage,detail_route,$(OPENROAD_ROUTE) $(FLOW)/detail_route.tcl)
 $(BUILD)/detail_route.spef: $(BUILD)/detail_route.odb
 
+# An ECO's routing sessions: the first, and two more, each of which routes the patch that the session before
+# left: the nets of pins without access point, or the kept wires under its last markers. A session with no patch
+# ends at once, and the last leaves none. Arguments: the stage macro, the first session's name, the command.
+define eco_route_sessions
+	$(call $(1),$(2),$(3))
+	$(call $(1),$(2)_again,$(3))
+	$(call $(1),$(2)_last,ECO_ROUTE_LAST=1 $(3))
+
+endef
 $(BUILD)/eco.digest: $(BUILD)/detail_route.odb FORCE
 	$(call digest,$(ECO_INPUTS),$(TOOLS))
 $(BUILD)/eco.odb: $(BUILD)/eco.digest
 	$(call stage,eco,$(OPENROAD_ROUTE) $(FLOW)/eco.tcl)
-	$(call stage,eco_route,$(OPENROAD_ROUTE) $(FLOW)/eco_route.tcl)
-	$(call stage,eco_route_again,$(OPENROAD_ROUTE) $(FLOW)/eco_route.tcl)
+	$(call eco_route_sessions,stage,eco_route,$(OPENROAD_ROUTE) $(FLOW)/eco_route.tcl)
 
 $(BUILD)/final.digest: $(BUILD)/eco.odb FORCE
 	$(call digest,$(FINISH_INPUTS),$(TOOLS) $(shell klayout -v))

@@ -82,19 +82,18 @@ ECO_STAGE_INPUTS := $(BACKEND_COMMON) $(BUILD)/eco.odb $(BUILD)/eco.spef $(REPOR
   $(FLOW)/eco_patch.tcl $(FLOW)/eco_check.tcl
 ECO_ENV := BUILD_DIR=$(ECO_BUILD) RELEASED_DB=$(BUILD)/eco.odb RELEASED_SPEF=$(BUILD)/eco.spef \
   RELEASED_CHAINS=$(REPORTS)/scan_chains.rpt ECO_CONES=$(ECO_BUILD)/cones.json
-# A round of the routing check: the check, and a routing session on the nets that it took up. A check that
-# finds no confirmed marker ends the rounds; the sessions route only a patch that a check wrote.
+# A round of the routing check: the check, and the routing sessions on the nets that it took up. A check that
+# finds no confirmed marker ends the rounds; the sessions route only a patch that a check or a session wrote.
 define eco_check_round
 	$(call eco_stage,eco_check_$(1),BUILD_DIR=$(ECO_BUILD) $(OPENROAD_ROUTE) $(FLOW)/eco_check.tcl)
-	$(call eco_stage,eco_route_checked_$(1),BUILD_DIR=$(ECO_BUILD) $(OPENROAD_ROUTE) $(FLOW)/eco_route.tcl)
+	$(call eco_route_sessions,eco_stage,eco_route_checked_$(1),BUILD_DIR=$(ECO_BUILD) $(OPENROAD_ROUTE) $(FLOW)/eco_route.tcl)
 
 endef
 $(ECO_BUILD)/eco.digest: $(BUILD)/eco.odb $(ECO_BUILD)/cones.json FORCE
 	$(call eco_digest,$(ECO_STAGE_INPUTS),$(TOOLS))
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.digest
 	$(call eco_stage,eco_functional,$(ECO_ENV) $(OPENROAD_ROUTE) $(FLOW)/eco_functional.tcl)
-	$(call eco_stage,eco_route,BUILD_DIR=$(ECO_BUILD) $(OPENROAD_ROUTE) $(FLOW)/eco_route.tcl)
-	$(call eco_stage,eco_route_again,BUILD_DIR=$(ECO_BUILD) $(OPENROAD_ROUTE) $(FLOW)/eco_route.tcl)
+	$(call eco_route_sessions,eco_stage,eco_route,BUILD_DIR=$(ECO_BUILD) $(OPENROAD_ROUTE) $(FLOW)/eco_route.tcl)
 	$(call eco_stage,eco_check_released,ECO_CHECK_RELEASED=1 $(ECO_ENV) $(OPENROAD_ROUTE) $(FLOW)/eco_check.tcl)
 	$(foreach round,1 2 3,$(call eco_check_round,$(round)))
 	$(call eco_stage,eco_check_final,ECO_CHECK_FINAL=1 BUILD_DIR=$(ECO_BUILD) $(OPENROAD_ROUTE) $(FLOW)/eco_check.tcl)

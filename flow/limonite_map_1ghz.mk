@@ -127,8 +127,7 @@ $(GRADE_BUILD)/eco.digest: $(GRADE_BUILD)/detail_route.odb FORCE
 	$(call grade_digest,$(GRADE_ECO_INPUTS),$(TOOLS))
 $(GRADE_BUILD)/eco.odb: $(GRADE_BUILD)/eco.digest
 	$(call grade_stage,grade_eco,$(GRADE_ENV) $(GRADE_OPENROAD_ROUTE) $(GRADE_FLOW)/eco.tcl)
-	$(call grade_stage,grade_eco_route,$(GRADE_ENV) $(GRADE_OPENROAD_ROUTE) $(GRADE_FLOW)/eco_route.tcl)
-	$(call grade_stage,grade_eco_route_again,$(GRADE_ENV) $(GRADE_OPENROAD_ROUTE) $(GRADE_FLOW)/eco_route.tcl)
+	$(call eco_route_sessions,grade_stage,grade_eco_route,$(GRADE_ENV) $(GRADE_OPENROAD_ROUTE) $(GRADE_FLOW)/eco_route.tcl)
 
 $(GRADE_BUILD)/final.digest: $(GRADE_BUILD)/eco.odb FORCE
 	$(call grade_digest,$(GRADE_BACKEND) $(GRADE_BUILD)/eco.odb $(call grade_scripts,finish),$(TOOLS) $(shell klayout -v))
