@@ -173,9 +173,13 @@ unchanged as ``eco.odb``. Otherwise it runs one round in two sessions:
    by step: one pass over the die that routes the open nets, then up to 12
    repair passes around the router's markers.
 #. If a marker is left on a kept wire, which the router may not move, take up
-   that net as well, write the DEF again and route once more in a third
-   session. Make runs the routing session twice, and the second run does
-   nothing when the first routed clean.
+   that net as well, write the DEF again and route once more in the next
+   session, once in the stage.
+#. If the router stops on a pin without access point (``DRT-1231``), take up
+   the wires of that pin's net as well, write the DEF again and route in the
+   next session (below). Make runs up to three routing sessions
+   (``eco_route``, ``eco_route_again`` and ``eco_route_last``); a session
+   with no patch left to route ends at once, and the last one must finish.
 #. Save ``eco.odb``, extract it and report the figures after the round.
 
 ``eco.rpt`` gives the figures before and after the round, the count of cells
@@ -642,7 +646,7 @@ against the kept register-file net ``u_branch_rf.entry[1167]`` on M2, and the
 router put ``net2652`` back beside the next wire of the same row,
 ``entry[1207]``, 0.09 um further on, and reported nothing. The router does
 not see corner spacing against a FIXED wire. From b590c83 the stage runs up
-to three rounds, each a check and a routing session, before the last check.
+to three rounds, each a check and its routing sessions, before the last check.
 A check between sessions that confirms no marker ends the rounds; otherwise it
 takes up the nets of every new marker, confirmed or not, and every other
 signal net with a wire on a confirmed marker's layer (both metals of a via
@@ -661,6 +665,31 @@ resized none, rerouted 572 nets in one routing session (0 violations after
 four repair passes), and took 40 minutes, 35 of them in that session. Its
 first check round confirmed no marker, so no further session ran
 (``runs/10_closing_run.rst``).
+
+A routing session can stop with ``DRT-1231``, a pin without access point,
+on a net that it does not route. Three rebuilds of the 1.1 stage on clean
+1.0 builds of 94e745e stopped so in the routing session of their first check
+round, each time at the D pin of ``u_branch_rf.g_entry[10].inverted_q[7]``,
+on ``net2841``, the 49-pin net to bit 7 of all 48 register-file entries,
+which the first session had routed and which no round took up. The router
+keeps FIXED wires as they are, and a round opens only the nets of its
+markers and their neighbours, so the same session stopped in the same place.
+The sign-off command's notes on closing (asap7, at 20,000 cells and more)
+report the same stop in an ECO on a routed block, and its cure: destroy
+those nets' wires too and route again. From aef64e7 a session that stops
+so reads the pins from its own log (the error carries only its code), takes
+up the wires of each pin's net beside the nets left open, and writes the
+patch again for the next session. The router writes its wires to the
+database only when its last step ends, so the database still holds the
+patch as read; the session checks that net by net first, and stops the
+stage if a named pin's net has no wire to take up or if it is the stage's
+last session. The same three sessions serve every ECO routing step: 1.0's
+and 2.0's ECO rounds, the first routing of 1.1 and each of its check
+rounds. In the run at aef64e7 the 1.1 stage needed two check rounds that
+routed; the first session of each stopped on the same pin, took up
+``net2841``, and the next session routed the round's nets with it and
+ended with 0 violations, and the third check found no new marker
+(``runs/17_eco_pin_access.rst``).
 
 The sign-off configuration ``signoff/limonite_map-1.1.toml`` includes the
 same limits, names the copy's RTL and testbench, and compares the layout with

@@ -18,15 +18,15 @@ database of the closing run of ``make signoff`` at commit f9a8241, which the
 run record "Closure: hold at the SRAM inputs and a local ECO round"
 describes. On that database the sign-off command gave ``SIGNOFF PASS`` and
 the project's own checks passed. The runs of ``make signoff`` from clean
-checkouts of 687e626 and 336a896, and the rebuild from a clean checkout of
-94e745e judged against the limits as they now stand, gave the same sign-off
-figures to the last digit reported. A few figures were measured on the earlier
+checkouts of 687e626 and 336a896, and the run at aef64e7 judged against the
+limits as they now stand (runs record 17), gave the same sign-off figures to
+the last digit reported. A few figures were measured on the earlier
 database of commit 32a20dd and not again, and their source says so.
 
 Release 1.1 adds the ``FRAME_COUNT`` register by an ECO that keeps the
 layout, ports, pins and outline of 1.0. Its timing differs from 1.0 by a few
-ps at most: setup at SS +51.9 ps, hold at FF +6.6 ps (run record "Closing
-run from a clean checkout of 336a896"). Its views have the names of those of
+ps at most: setup at SS +48.1 ps, hold at FF +6.3 ps (run record "Sign-off
+of all three releases after the ECO routing mend for DRT-1231"). Its views have the names of those of
 1.0 and come from ``make eco-views`` in ``build/limonite_map-1.1/views``.
 The other figures of this guide are those of 1.0, and the scan section gives
 the chain lengths of both.
@@ -361,8 +361,8 @@ supply mesh. Its views have the same names and are in
 a1db706 (runs record 14) made the same databases and views (the GDS apart
 from its time stamps) and the same sign-off figures. A rebuild from the
 global route of a clean checkout of 94e745e, judged against the limits as
-they now stand (runs record 16), gave the same sign-off figures to the last
-digit reported. In ``make signoff`` the grade's LEF was also found equal to
+they now stand at aef64e7 (runs record 17), gave the same sign-off figures
+to the last digit reported. In ``make signoff`` the grade's LEF was also found equal to
 1.1's in pins and supply shapes.
 
 ==============================================  ======  ======  ======  ==========

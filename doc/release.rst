@@ -25,38 +25,26 @@ Status
 
 Release 2.0 is signed off against the locked limits as they stand from
 commit 94e745e, whose size bar is 78,000 synthesized cells (1.5 times the
-planned 52,000). The grade's layout was rebuilt from the global route of a
-clean checkout of 94e745e, and at commit 4644235 ``make grade-signoff``
-passed 7 of 7 steps: the sign-off command with ``SIGNOFF PASS`` and 30
-checks passed (size 50,008 cells of at most 78,000; lock and record
-compared), and every own check with its planted fault. ``signoff run
+planned 52,000), by the run at commit aef64e7 (the run record "Sign-off of
+all three releases after the ECO routing mend for DRT-1231"). In one clean
+checkout of aef64e7, whose build folder held the grade's stages from a
+clean checkout of 94e745e, make redid the grade's ECO round, whose routing
+script aef64e7 changes, and ``make signoff`` ran the grade's sign-off
+steps after those of 1.0 and 1.1: the sign-off command with ``SIGNOFF
+PASS`` and 30 checks passed (size 50,008 cells of at most 78,000; lock and
+record compared), every own check with its planted fault, and the grade's
+LEF pins and supply shapes equal to 1.1's. ``signoff run
 signoff/limonite_map_1ghz.toml --release`` gave ``SIGNOFF PASS`` with
-release true. Every sign-off figure equals that of the release run below
-(the run record "Sign-off under the planned size of 52,000 cells: 2.0, and
-a third 1.1 attempt").
-
-Against the limits before 94e745e, whose size bar was 156,000 cells and
-which differ in nothing else, release 2.0 was signed off. One ``make
-grade-signoff`` from a clean checkout of commit a1db706 with an empty build
-folder built every stage, the views and the grade's checks, and passed every step in 3 hours 0 minutes: the
-sign-off command with ``SIGNOFF PASS`` and 30 checks passed (lock and
-record among them), and every own check with its planted fault (the run
-record "1 GHz grade: release run from a clean checkout of a1db706").
-``signoff run signoff/limonite_map_1ghz.toml --release`` on that build gave
-``SIGNOFF PASS`` with release true. ``signoff/pending`` is empty. The
-figures below come from both runs.
-
-The first such run, from a clean checkout of 2110b9f (the run record "1 GHz
-grade: closing run"), made the same databases. Its sign-off step failed on
-``record`` alone, since the configuration had no row in
-``runs/signoff.csv`` before its first ``--record`` run; that run's figures
-are the committed record, which the run at a1db706 then matched.
+release true. The ECO round made the database of the earlier runs, so every
+sign-off figure equals that of the grade's release run from a clean
+checkout of a1db706 (the run record "1 GHz grade: release run from a clean
+checkout of a1db706"). ``signoff/pending`` is empty.
 
 Figures
 ~~~~~~~
 
 =================================  ===========================  ============================
-figure                             limit                        2.0, release run
+figure                             limit                        2.0, run at aef64e7
 =================================  ===========================  ============================
 setup slack, functional SS         0 or more at 1.000 ns        +23.6 ps (TT +138.7, FF +186.1)
 hold slack, SS / TT / FF           0 or more                    +25.7 / +18.1 / +9.3 ps, both modes
@@ -84,14 +72,9 @@ Known weaknesses of 2.0
 - Hold at FF has 9.3 ps to spare, in both modes.
 - The acquisition read port lost 41 ps between the global route and the
   extraction (+95.4 to +53.9 ps), more than any other group.
-- The ECO round found one slew violation after routing and took 42 minutes
+- The ECO round found one slew violation after routing and took 39 minutes
   to route the two nets of its buffer, since each routing session passes
   over the whole die.
-- One ``make signoff`` that rebuilds all three releases from a clean
-  checkout, about six and a half hours, has not been run. Its steps passed
-  on the clean builds of 336a896 and a1db706 put together, with no stage
-  redone, in 57 minutes: ``SIGNOFF PASS`` for all three and the grade's LEF
-  equal to 1.1's in pins and supply shapes.
 - The released views check prints the released mode SDC's name in two of
   its progress lines, although the grade's wrapper gives it the grade's
   SDC, as its first line says.
@@ -107,11 +90,7 @@ the grade's ``[frozen]`` table starts from), 1.1's source, every grade stage
 under ``build/limonite_map_1ghz``, the views, ``signoff run
 signoff/limonite_map_1ghz.toml`` and the grade's own checks with their
 planted faults. ``make signoff`` runs it after 1.0 and 1.1, and then
-compares the grade's LEF with 1.1's. The 1.x RTL, testbench, cases, constraints, scripts and
-sign-off configurations are as at commit 336a896 (``git diff 336a896`` over
-them shows nothing, and the Makefile gains only the line that includes
-``flow/limonite_map_1ghz.mk``), so ``make signoff`` still rebuilds and signs
-off 1.0 and 1.1 as before. The hand-off views of 2.0
+compares the grade's LEF with 1.1's. The hand-off views of 2.0
 have the names of those of 1.x and are in ``build/limonite_map_1ghz/views``.
 
 Release 1.1
@@ -135,27 +114,22 @@ the table of where requests meet.
 Status
 ~~~~~~
 
-Release 1.1 is open against the locked limits as they stand from commit
-94e745e. Under them only the size and lock checks have run, on the patched
-synthesis netlist of a rebuild at 94e745e: both passed, 50,008 cells
-(``SIGNOFF PARTIAL``). That rebuild's ECO stage failed three times: each
-time its routing check confirmed a new marker, and the routing session of
-its check round stopped on DRT-1231, no access point for the D pin of the
-same register-file flop (the run records "Sign-off under the planned size
-of 52,000 cells" and "Sign-off under the planned size of 52,000 cells: 2.0,
-and a third 1.1 attempt").
-
-Against the limits before 94e745e, release 1.1 was signed off. One ``make
-signoff`` from a clean checkout of commit 336a896 with an empty build folder rebuilt and signed off 1.0, made
-1.1 by its ECO on the routed 1.0 database, signed it off with
-``signoff/limonite_map-1.1.toml`` (``SIGNOFF PASS``, 30 checks passed, lock
-and record among them) and ran every one of the project's own checks of both
-releases with their planted faults, 9 steps passed and none failed, in 3
-hours 35 minutes (the run record "Closing run from a clean checkout of
-336a896"). ``signoff run signoff/limonite_map-1.1.toml --release`` at the
-same commit on that database gave ``SIGNOFF PASS`` with 30 checks passed and
-release true. ``signoff/pending`` is empty. The figures below come from
-that run.
+Release 1.1 is signed off against the locked limits as they stand from
+commit 94e745e, by the run at commit aef64e7 (the run record "Sign-off of
+all three releases after the ECO routing mend for DRT-1231"). In one clean
+checkout of aef64e7, whose build folder held 1.0's stages from a clean
+checkout of 94e745e and 1.1's source, synthesis and cones, ``make signoff``
+ran the 1.1 ECO stage on the routed 1.0 database, filled it, streamed the
+GDS, wrote the views, and signed 1.1 off with
+``signoff/limonite_map-1.1.toml``: ``SIGNOFF PASS``, 30 checks passed (size
+50,008 cells of at most 78,000; lock and record among them). Of the
+project's own checks of 1.1, one item failed: the read-back of the views
+found that the written functional SDC gives every output's hold slack
+5.22 ps below what the source SDC gives, against the check's 5 ps (below).
+Every other own check of 1.1 passed, with its planted fault. ``signoff run
+signoff/limonite_map-1.1.toml --release`` at the same commit on that
+database gave ``SIGNOFF PASS`` with 30 checks passed and release true.
+``signoff/pending`` is empty. The figures below come from that run.
 
 ECO figures
 ~~~~~~~~~~~
@@ -166,12 +140,13 @@ figure                            limit or goal                1.1
 registers changed, added          as the patch needs           18 changed, 17 new
 cells added, removed, resized     at most 289, 151, none       259, 79, 0
 start cells moved                 none                         0
-nets rerouted                     at most 740                  622
-router and check markers          none                         0, 0 confirmed
-ECO stage                                                      40 min, 35 of it routing
-setup slack, functional SS        0 or more at 1.176 ns        +51.9 ps (1.0: +45.7)
-hold slack, functional SS / FF    0 or more                    +24.2 / +6.6 ps (1.0: +7.3)
-hold slack, shift SS / FF         0 or more                    +24.2 / +6.6 ps
+nets rerouted                     at most 740                  643
+router and check markers          none                         0, 0
+check rounds                      at most 3                    3 (2 routed)
+ECO stage                                                      125 min, 117 of it routing
+setup slack, functional SS        0 or more at 1.176 ns        +48.1 ps (1.0: +45.7)
+hold slack, functional SS / FF    0 or more                    +24.2 / +6.3 ps (1.0: +7.3)
+hold slack, shift SS / FF         0 or more                    +21.1 / +6.3 ps
 static drop, worst rail           at most 3%                   1.30%
 power on the workload                                          59.8 mW
 scan chains                       full scan                    8, chain 1 of 716 flops
@@ -180,7 +155,7 @@ scan chains                       full scan                    8, chain 1 of 716
 The bound on rerouted nets is what the patch needs: the 572 nets that the
 stage takes up, the output nets of the 79 removed gates, and up to about 70
 that the routing-check rounds may take up (``signoff/limonite_map-1.1.toml``
-gives the count). The closing run needed no check round.
+gives the count). In the run at aef64e7 the rounds took up 71 nets more.
 
 Sign-off's ``[frozen]`` check compares the layout with the released routed
 database: ports, pins, pin order and outline are kept, no start cell moved,
@@ -191,7 +166,7 @@ by register, and ``rtl`` compared it with the patched RTL.
 Known weaknesses of 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- Hold at FF is +6.6 ps, 0.7 ps less than in 1.0, on
+- Hold at FF is +6.3 ps, 1.0 ps less than in 1.0, on
   ``u_input.data_q[15]`` to ``u_config.frame_length_q[15]``. That register
   did not change, but the net from ``data_q[15]`` now also feeds the new
   cones and was rerouted. The ECO's extra hold margin of 10 ps covers only
@@ -203,23 +178,34 @@ Known weaknesses of 1.1
   released database lacks and that a check of the 6 um box around them
   reports again. On the released database that checker reports 27 markers
   that sign-off does not, and a real fault at one of those places, or one
-  that only the whole-die check reports, would go unseen until sign-off. Two
-  unconfirmed markers stay in the signed-off database, at one router patch
-  of ``net2652`` on M3, where sign-off's drc and routing checks passed.
-- The routing sessions are not repeatable. Before commit b590c83 two runs
-  on the same clean 1.0 build stopped in the last check; the closing run's
-  first session left no confirmed marker. The check rounds of b590c83, which
-  take up the neighbours of a confirmed marker for up to three more
-  sessions, have been run only by hand as one check on a planted fault, so
-  their convergence on a real marker is not shown.
-- The ECO took 40 minutes, 35 of them in one routing session, because each
-  session makes one pass over the whole die; each check round that is needed
-  adds about 25 minutes.
+  that only the whole-die check reports, would go unseen until sign-off. In
+  the run at aef64e7 the last check found no marker that the released
+  database lacks.
+- The routing sessions are not repeatable: runs of the stage on clean 1.0
+  builds have left different markers after their first session. In the run
+  at aef64e7 two check rounds routed, and each one's first session stopped
+  on DRT-1231 at the D pin of ``u_branch_rf.g_entry[10].inverted_q[7]``,
+  whose net the session before had routed and kept FIXED; the next session
+  took the net up and routed clean. A round allows three sessions, and a
+  stage three rounds.
+- The ECO took 125 minutes, 117 of them in five routing sessions, because
+  each session makes one pass over the whole die; a session that stops on
+  DRT-1231 spends about 19 minutes before it stops.
+- The views check fails on the functional SDC written with the 1.1 views.
+  Timed flat at SS, it gives every output's hold slack 5.22 ps less than
+  ``constraints/limonite_map.func.sdc`` does, and the check allows 5 ps.
+  The source SDC takes its port budgets against the register nearest the
+  mean clock arrival at every corner loaded in its session
+  (``at_mean_arrival``); ``flow/limonite_map/views.tcl`` writes the SDC with
+  SS, TT and FF loaded and picks ``u_acquisition.g_reverse.restart_q``,
+  while the check times the source SDC with SS alone, which picks
+  ``u_branch_rf.g_entry[28].inverted_q[37]``. The written SDC errs on the
+  safe side for hold. 1.0's views pass the same item at 4.66 ps.
 - The mutant scores of the main bench on the patched RTL are 96.7% and 70%,
   as in 1.0, exactly at the control-logic bar.
-- The ``rst_n`` fan-out still gives the worst setup path, and the new clock
-  gate adds one more enable on it, with +115.9 ps at SS against +51.9 ps at
-  the worst register-file gate (``DROP_COUNT``'s gate +101.2 ps).
+- The ``rst_n`` fan-out still gives the worst setup path, +48.1 ps at SS to
+  the enable of ``u_branch_rf.g_entry[47]``'s clock gate, and the new clock
+  gate adds one more enable on it.
 
 Rebuilding 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -253,26 +239,25 @@ Status
 ~~~~~~
 
 Release 1.0 is signed off against the locked limits as they stand from
-commit 94e745e. A rebuild from a clean checkout of 94e745e, with the 1.0
-steps of ``make signoff`` run one by one on it at 38160c0, gave ``SIGNOFF
-PASS`` with 29 checks passed (size 49,851 cells of at most 78,000; lock and
-record compared), every own check with its planted fault, and ``SIGNOFF
-PASS`` with ``--release``, with every sign-off figure equal to the run
-below (the run record "Sign-off under the planned size of 52,000 cells").
-Its figures come from the run of ``make signoff`` from a clean checkout of
-commit 336a896, which rebuilt every 1.0
-stage from RTL to the views in 2 hours 4 minutes. The sign-off command gave
-``SIGNOFF PASS`` with 29 checks passed, lock and record among them, and
-frozen, antenna, rebuilt, levels and faults not applicable, and every one of
-the project's own checks passed, each of them also failing as it should on
-its planted fault. ``signoff/pending`` is empty. ``signoff run
-signoff/limonite_map.toml --release`` on the same database gave ``SIGNOFF
-PASS`` with 29 checks passed and release true. Every figure equals those of
-the two earlier closing runs (built at 2e84a63 and finished at f9a8241, and
-at 687e626) to the last digit that the sign-off command reports.
+commit 94e745e, by the run at commit aef64e7 (the run record "Sign-off of
+all three releases after the ECO routing mend for DRT-1231"). Every 1.0
+stage was built from a clean checkout of 94e745e; in one clean checkout of
+aef64e7 with that build, make redid the ECO round, whose routing script
+aef64e7 changes, which found nothing to repair and left the database as it
+was, and ``make signoff`` ran 1.0's steps first. The sign-off command gave
+``SIGNOFF PASS`` with 29 checks passed (size 49,851 cells of at most
+78,000; lock and record among them), and frozen, antenna, rebuilt, levels
+and faults not applicable, and every one of the project's own checks
+passed, each of them also failing as it should on its planted fault.
+``signoff/pending`` is empty. ``signoff run signoff/limonite_map.toml
+--release`` on the same database gave ``SIGNOFF PASS`` with 29 checks
+passed and release true. Every figure equals those of the run of ``make
+signoff`` from a clean checkout of commit 336a896 (the run record "Closing
+run from a clean checkout of 336a896") to the last digit that the sign-off
+command reports.
 
 ===================================  ==========================  ===========================
-figure                               limit                       clean run at 336a896
+figure                               limit                       run at aef64e7
 ===================================  ==========================  ===========================
 setup slack, functional, SS          0 or more at 1.176 ns       +45.7 ps
 hold slack, functional, SS / FF      0 or more                   +24.2 / +7.3 ps

@@ -351,3 +351,33 @@ table.
      -
      -
      - ``16_grade_signoff_52000.rst``
+   * - limits with ``cells = 52000``: 1.0 ECO round redone after the ECO routing mend, on the 1.x build of record 15
+     - aef64e7
+     - ``make signoff`` steps of 1.0 (PASS, 29 checks, size 49,851 of at most 78,000, lock and record compared; 29 with ``--release``), own checks and planted faults passed; database unchanged, figures equal to 336a896's
+     - +45.7
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 / 0
+     - 58,733, 57.9%
+     - ``17_eco_pin_access.rst``
+   * - limits with ``cells = 52000``: 1.1 ECO stage after the mend, on the same build
+     - aef64e7
+     - ECO stage finished in three check rounds (two stopped once on DRT-1231 and routed clean after taking up ``net2841``); sign-off PASS, 30 checks, size 50,008 of at most 78,000, lock and record compared (30 with ``--release``); ``make eco-checks`` failed on the views' functional SDC (outputs' hold 5.22 ps from the source SDC, check allows 5 ps)
+     - +48.1
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0 / 0
+     - 58,913, 58.0%
+     - ``17_eco_pin_access.rst``
+   * - limits with ``cells = 52000``: 2.0 ECO round redone after the mend, on the grade's build of record 16
+     - aef64e7
+     - ``make signoff``'s grade steps, 7 of 7 (PASS, 30 checks, size 50,008 of at most 78,000, lock and record compared; 30 with ``--release``), LEF pins and supply shapes equal to 1.1's; database unchanged, figures equal to a1db706's
+     - +23.6
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 / 0
+     - 59,822, 58.5%
+     - ``17_eco_pin_access.rst``
