@@ -70,7 +70,8 @@ runs/$(DESIGN).route.png: $(BUILD)/final.odb flow/lib/picture.tcl
 	$(call stage,route_picture,QT_QPA_PLATFORM=offscreen PICTURE=$@ DATABASE=$< $(OPENROAD) flow/lib/picture.tcl)
 
 # Hand-off views: abstract, GDS and netlist, one session for each corner's late and early timing models
-# and parasitics, then one for each mode's SDC, which names a register by the SS parasitics
+# and parasitics, then one for each mode's SDC with SS alone loaded, which names the register nearest the
+# mean clock arrival at SS
 $(BUILD)/views.digest: $(BUILD)/final.odb FORCE
 	$(call digest,$(VIEWS_INPUTS),$(TOOLS))
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/views.digest

@@ -21,10 +21,12 @@ if {$view eq "abstract"} {
 }
 
 # Constraints of one sign-off mode, written by OpenSTA so that no variable or sourced file is left.
-# The port budgets then name the register nearest the mean clock arrival at every corner.
+# The port budgets count from the register nearest the mean clock arrival over the corners loaded,
+# so the session loads SS alone, as sign-off's SS session does, and names the register that sign-off
+# met the budgets against at SS.
 if {$view in {func shift}} {
   read_db $build_dir/final.odb
-  read_libraries $view_corners
+  read_libraries SS
   read_spef $views_dir/${design}_ss.spef
   read_constraints constraints/$design.$view.sdc
   write_sdc -digits 4 $views_dir/$design.$view.sdc
