@@ -367,8 +367,23 @@ The tolerance is 5 ps, for the SDC comparison as well. It stays below the
 8 ps hold uncertainty, which the top counts on for its own margin. The models
 hold scalar setup and hold values, taken at the slew of the constraints'
 drivers, so a top whose drivers give another slew will see an input's slack
-move by a ps or two. The written SDC files differ from the source by less than 1 ps,
-because their reference register is chosen with all three corners loaded.
+move by a ps or two.
+
+The source SDC's port budgets count from the register whose clock arrival
+lies nearest the mean arrival over the corners loaded in the session
+(``at_mean_arrival``). The views stage writes each mode's SDC with SS alone
+loaded, as sign-off's SS session and the views check time it, so the written
+SDC names a register nearest the SS mean. It need not be the register that
+the check's session names: the views session reads the final database, the
+check the hand-off netlist, and several registers lie within a few hundredths
+of a ps of the mean but differ in their early and late arrivals by a fraction
+of a ps. In the run at 56f108c the written SDCs gave every port the source
+SDC's slack within 0.10 ps (1.0), 0.64 ps (1.1) and 0.34 ps (2.0) in the
+functional mode, and within 0.42, 0.31 and 0.00 ps in shift. In 1.1 the
+views session named ``u_combiner.g_stage2[2].value_q[20]`` and the check's
+session ``u_branch_rf.g_entry[28].inverted_q[37]``; on the 1.1 views of the
+run at aef64e7 their mean arrivals at SS lay 0.03 ps apart and their late
+arrivals 0.64 ps apart.
 
 ``make check-views`` on the routed database of run 06 (commit 32a20dd,
 before its ECO round), with the views of the flow at this commit, gave these
@@ -615,81 +630,56 @@ wires of every net on a new or resized cell and of every net that lost a pin
 are taken up, and ``eco_route.tcl`` routes them as in the 1.0 ECO round, with
 every other wire kept FIXED.
 
-Two faults of routing against FIXED wires showed on the first 1.1 database,
-which failed LVS. Kept wires ran through the new flops' own M1 and M2, since
-the router does not check a FIXED wire against a cell's metal, and the router
-put a new via on a kept M2 wire without reporting the short. The stage
-therefore also takes up every kept net whose wires cross a new cell on M1 or
-M2 (``eco_overlaps.py`` reads them from a DEF), and ``eco_check.tcl`` then
+The router does not check a FIXED wire against a cell's metal, so kept
+wires could run through the new flops' own M1 and M2, and it can put a new
+via on a kept M2 wire without reporting the short. The stage therefore also
+takes up every kept net whose wires cross a new cell on M1 or M2
+(``eco_overlaps.py`` reads them from a DEF), and ``eco_check.tcl`` then
 checks the whole die with the router's checker (``drt::check_drc``) in eight
-strips. The checker's result depends on the gcell grid: on the routing grid of
-0.57 um it reports about 800 markers on the released database, which sign-off
-passed, and on a 1.8 um grid 27. The check runs on the 1.8 um grid and puts
-the routing grid back, counts as new only the markers that the released
-database lacks at the same place, and takes up the nets of every new marker
-for one more round of routing sessions. The last check must find none.
+strips. The checker's result depends on the gcell grid: on the routing grid
+of 0.57 um it reports about 800 markers on the released database, which
+sign-off passed, and on a 1.8 um grid 27. The check runs on the 1.8 um grid
+and puts the routing grid back, and counts as new only the markers that the
+released database lacks at the same place.
 
-The strip check also reports markers that depend on the box checked. In the
-run from a clean checkout of 687e626 it reported four end-of-line markers on
-M5 inside the new net ``eco_net_138``'s own continuous M5 wire (from 6.032 to
-6.108 um, the markers between 6.059 and 6.085 um), with no other net named.
-The router reported none, rerouting the net gave the same wire and the same
-markers, and the last check stopped the run. A check of the same database in
-a box of 6 um around them on the same grid reports none. So every new marker
-is now checked again in a box that reaches 3 um beyond it. The last check
-stops only on a marker that the local check reports again with the same type
-and box. A fault between two shapes lies inside that box with both of them.
+The strip check also reports markers that depend on the box checked, such
+as end-of-line markers inside one net's own continuous wire with no other
+net named, which the router does not report and a check of a small box
+around them does not report either. So every new marker is checked again in
+a box that reaches 3 um beyond it, and counts as confirmed only if that
+local check reports it again with the same type and box. A fault between two
+shapes lies inside that box with both of them.
 
-With one round of check and routing, the run at 7368c13 on the same build
-still stopped: the check took up ``net2652`` for a corner-spacing marker
-against the kept register-file net ``u_branch_rf.entry[1167]`` on M2, and the
-router put ``net2652`` back beside the next wire of the same row,
-``entry[1207]``, 0.09 um further on, and reported nothing. The router does
-not see corner spacing against a FIXED wire. From b590c83 the stage runs up
-to three rounds, each a check and its routing sessions, before the last check.
-A check between sessions that confirms no marker ends the rounds; otherwise it
-takes up the nets of every new marker, confirmed or not, and every other
-signal net with a wire on a confirmed marker's layer (both metals of a via
-layer) within 0.25 um of it, so that the router routes as its own the
-neighbours that it would otherwise miss. Run by hand on a planted-short copy
-of the b837f89 ECO database, as below, such a check confirmed 19 markers and
-took up 21 nets, 15 of them neighbours. ``make
+The router does not see corner spacing against a FIXED wire either: a net
+taken up for such a marker can come back beside the next kept wire of the
+same row. The stage therefore runs up to three rounds, each a check and its
+routing sessions, before the last check. A check between sessions that
+confirms no marker ends the rounds; otherwise it takes up the nets of every
+new marker, confirmed or not, and every other signal net with a wire on a
+confirmed marker's layer (both metals of a via layer) within 0.25 um of it,
+so that the router routes as its own the neighbours that it would otherwise
+miss. The last check stops the stage on any confirmed marker. ``make
 eco-check-route-fails`` moves the first new ``FRAME_COUNT`` flop two sites
-over its wires in a copy of the ECO database: the local check confirmed 20
-of 24 new markers there, shorts on M1, M2 and V1 among them, and the last
-check failed.
-
-In the closing run from a clean checkout of 336a896 the stage added 259
-cells (the 255 cells of the cones and 4 hold buffers), removed 79, moved and
-resized none, rerouted 572 nets in one routing session (0 violations after
-four repair passes), and took 40 minutes, 35 of them in that session. Its
-first check round confirmed no marker, so no further session ran
-(``runs/10_closing_run.rst``).
+over its wires in a copy of the ECO database, where the local check confirms
+shorts on M1, M2 and V1, and the last check must fail.
 
 A routing session can stop with ``DRT-1231``, a pin without access point,
-on a net that it does not route. Three rebuilds of the 1.1 stage on clean
-1.0 builds of 94e745e stopped so in the routing session of their first check
-round, each time at the D pin of ``u_branch_rf.g_entry[10].inverted_q[7]``,
-on ``net2841``, the 49-pin net to bit 7 of all 48 register-file entries,
-which the first session had routed and which no round took up. The router
-keeps FIXED wires as they are, and a round opens only the nets of its
-markers and their neighbours, so the same session stopped in the same place.
+on a net that it does not route: a net that an earlier session routed stays
+FIXED, and a round opens only the nets of its markers and their neighbours.
 The sign-off command's notes on closing (asap7, at 20,000 cells and more)
 report the same stop in an ECO on a routed block, and its cure: destroy
-those nets' wires too and route again. From aef64e7 a session that stops
-so reads the pins from its own log (the error carries only its code), takes
-up the wires of each pin's net beside the nets left open, and writes the
-patch again for the next session. The router writes its wires to the
-database only when its last step ends, so the database still holds the
-patch as read; the session checks that net by net first, and stops the
-stage if a named pin's net has no wire to take up or if it is the stage's
-last session. The same three sessions serve every ECO routing step: 1.0's
-and 2.0's ECO rounds, the first routing of 1.1 and each of its check
-rounds. In the run at aef64e7 the 1.1 stage needed two check rounds that
-routed; the first session of each stopped on the same pin, took up
-``net2841``, and the next session routed the round's nets with it and
-ended with 0 violations, and the third check found no new marker
-(``runs/17_eco_pin_access.rst``).
+those nets' wires too and route again. A session that stops so reads the
+pins from its own log (the error carries only its code), takes up the wires
+of each pin's net beside the nets left open, and writes the patch again for
+the next session. The router writes its wires to the database only when its
+last step ends, so the database still holds the patch as read; the session
+checks that net by net first, and stops the stage if a named pin's net has
+no wire to take up or if it is the stage's last session. The same three
+sessions serve every ECO routing step: 1.0's and 2.0's ECO rounds, the first
+routing of 1.1 and each of its check rounds. The routing sessions do not
+repeat exactly, so the markers after the first session, and with them the
+rounds and sessions that the stage needs, can differ from one build to the
+next.
 
 The sign-off configuration ``signoff/limonite_map-1.1.toml`` includes the
 same limits, names the copy's RTL and testbench, and compares the layout with

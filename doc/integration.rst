@@ -13,20 +13,19 @@ every port is specified in the Limonite-MAP interface document.
 Figures in this guide
 ---------------------
 
-The macro is signed off as release 1.0. The figures come from the routed
+The macro is signed off by the run of ``make signoff`` from an empty build
+folder at commit 56f108c (run record "Views SDC reference at SS, and make
+signoff from an empty build folder"). The figures come from the routed 1.0
 database of the closing run of ``make signoff`` at commit f9a8241, which the
 run record "Closure: hold at the SRAM inputs and a local ECO round"
-describes. On that database the sign-off command gave ``SIGNOFF PASS`` and
-the project's own checks passed. The runs of ``make signoff`` from clean
-checkouts of 687e626 and 336a896, and the run at aef64e7 judged against the
-limits as they now stand (runs record 17), gave the same sign-off figures to
-the last digit reported. A few figures were measured on the earlier
-database of commit 32a20dd and not again, and their source says so.
+describes; the 1.0 database of the run at 56f108c gave the same sign-off
+figures to the last digit reported. A few figures were measured on the
+earlier database of commit 32a20dd and not again, and their source says so.
 
 Release 1.1 adds the ``FRAME_COUNT`` register by an ECO that keeps the
 layout, ports, pins and outline of 1.0. Its timing differs from 1.0 by a few
-ps at most: setup at SS +48.1 ps, hold at FF +6.3 ps (run record "Sign-off
-of all three releases after the ECO routing mend for DRT-1231"). Its views have the names of those of
+ps at most: setup at SS +48.1 ps, hold at FF +6.8 ps (run record "Views SDC
+reference at SS, and make signoff from an empty build folder"). Its views have the names of those of
 1.0 and come from ``make eco-views`` in ``build/limonite_map-1.1/views``.
 The other figures of this guide are those of 1.0, and the scan section gives
 the chain lengths of both.
@@ -325,7 +324,9 @@ file                                  target           contents
 ``views/limonite_map.lef``            ``make views``   abstract with the pins and the M9 supply straps,
                                                        every layer obstructed over the outline
 ``views/limonite_map.v``              ``make views``   netlist, without taps, fill and decap
-``views/limonite_map.func.sdc``       ``make views``   functional constraints with every value resolved
+``views/limonite_map.func.sdc``       ``make views``   functional constraints with every value resolved;
+                                                       the port budgets count from the register nearest
+                                                       the mean clock arrival at SS, chosen with SS alone
 ``views/limonite_map.shift.sdc``      ``make views``   scan shift constraints, likewise
 ``views/limonite_map_ss.lib``         ``make views``   late timing model at SS, likewise ``_tt`` and
                                                        ``_ff``, each written with only its corner loaded
@@ -356,14 +357,9 @@ LEF's pins and supply shapes equal to those of a LEF of that database. Put
 the 2.0 macro where the 1.1 macro would go, with the same connections and
 supply mesh. Its views have the same names and are in
 ``build/limonite_map_1ghz/views``, with the timing models written at
-1.000 ns. The figures below come from the grade's closing run (runs record
-13), from sign-off unless marked; its release run from a clean checkout of
-a1db706 (runs record 14) made the same databases and views (the GDS apart
-from its time stamps) and the same sign-off figures. A rebuild from the
-global route of a clean checkout of 94e745e, judged against the limits as
-they now stand at aef64e7 (runs record 17), gave the same sign-off figures
-to the last digit reported. In ``make signoff`` the grade's LEF was also found equal to
-1.1's in pins and supply shapes.
+1.000 ns. The figures below come from the grade's database of the run at
+56f108c (runs record 18), from sign-off unless marked. In that run the
+grade's LEF was also found equal to 1.1's in pins and supply shapes.
 
 ==============================================  ======  ======  ======  ==========
 figure                                          SS      TT      FF      source

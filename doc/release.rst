@@ -25,26 +25,21 @@ Status
 
 Release 2.0 is signed off against the locked limits as they stand from
 commit 94e745e, whose size bar is 78,000 synthesized cells (1.5 times the
-planned 52,000), by the run at commit aef64e7 (the run record "Sign-off of
-all three releases after the ECO routing mend for DRT-1231"). In one clean
-checkout of aef64e7, whose build folder held the grade's stages from a
-clean checkout of 94e745e, make redid the grade's ECO round, whose routing
-script aef64e7 changes, and ``make signoff`` ran the grade's sign-off
-steps after those of 1.0 and 1.1: the sign-off command with ``SIGNOFF
+planned 52,000), by one ``make signoff`` that rebuilt all three releases
+from a clean checkout of commit 56f108c and an empty build folder (the run
+record "Views SDC reference at SS, and make signoff from an empty build
+folder"). The grade's steps passed: the sign-off command with ``SIGNOFF
 PASS`` and 30 checks passed (size 50,008 cells of at most 78,000; lock and
 record compared), every own check with its planted fault, and the grade's
 LEF pins and supply shapes equal to 1.1's. ``signoff run
-signoff/limonite_map_1ghz.toml --release`` gave ``SIGNOFF PASS`` with
-release true. The ECO round made the database of the earlier runs, so every
-sign-off figure equals that of the grade's release run from a clean
-checkout of a1db706 (the run record "1 GHz grade: release run from a clean
-checkout of a1db706"). ``signoff/pending`` is empty.
+signoff/limonite_map_1ghz.toml --release`` on the same build gave
+``SIGNOFF PASS`` with release true. ``signoff/pending`` is empty.
 
 Figures
 ~~~~~~~
 
 =================================  ===========================  ============================
-figure                             limit                        2.0, run at aef64e7
+figure                             limit                        2.0, run at 56f108c
 =================================  ===========================  ============================
 setup slack, functional SS         0 or more at 1.000 ns        +23.6 ps (TT +138.7, FF +186.1)
 hold slack, SS / TT / FF           0 or more                    +25.7 / +18.1 / +9.3 ps, both modes
@@ -114,22 +109,14 @@ the table of where requests meet.
 Status
 ~~~~~~
 
-Release 1.1 is signed off against the locked limits as they stand from
-commit 94e745e, by the run at commit aef64e7 (the run record "Sign-off of
-all three releases after the ECO routing mend for DRT-1231"). In one clean
-checkout of aef64e7, whose build folder held 1.0's stages from a clean
-checkout of 94e745e and 1.1's source, synthesis and cones, ``make signoff``
-ran the 1.1 ECO stage on the routed 1.0 database, filled it, streamed the
-GDS, wrote the views, and signed 1.1 off with
-``signoff/limonite_map-1.1.toml``: ``SIGNOFF PASS``, 30 checks passed (size
-50,008 cells of at most 78,000; lock and record among them). Of the
-project's own checks of 1.1, one item failed: the read-back of the views
-found that the written functional SDC gives every output's hold slack
-5.22 ps below what the source SDC gives, against the check's 5 ps (below).
-Every other own check of 1.1 passed, with its planted fault. ``signoff run
-signoff/limonite_map-1.1.toml --release`` at the same commit on that
-database gave ``SIGNOFF PASS`` with 30 checks passed and release true.
-``signoff/pending`` is empty. The figures below come from that run.
+Release 1.1 is signed off against the same limits by the same run at
+commit 56f108c. ``make signoff`` ran the 1.1 ECO stage on the routed 1.0
+database, filled it, streamed the GDS, wrote the views, and signed 1.1 off
+with ``signoff/limonite_map-1.1.toml``: ``SIGNOFF PASS``, 30 checks passed
+(size 50,008 cells of at most 78,000; lock and record among them). Every
+own check of 1.1 passed, with its planted fault. ``signoff run
+signoff/limonite_map-1.1.toml --release`` on the same build gave ``SIGNOFF
+PASS`` with release true. The figures below come from that run.
 
 ECO figures
 ~~~~~~~~~~~
@@ -140,13 +127,12 @@ figure                            limit or goal                1.1
 registers changed, added          as the patch needs           18 changed, 17 new
 cells added, removed, resized     at most 289, 151, none       259, 79, 0
 start cells moved                 none                         0
-nets rerouted                     at most 740                  643
+nets rerouted                     at most 740                  634
 router and check markers          none                         0, 0
-check rounds                      at most 3                    3 (2 routed)
-ECO stage                                                      125 min, 117 of it routing
+ECO stage                                                      80 min, 74 of it routing
 setup slack, functional SS        0 or more at 1.176 ns        +48.1 ps (1.0: +45.7)
-hold slack, functional SS / FF    0 or more                    +24.2 / +6.3 ps (1.0: +7.3)
-hold slack, shift SS / FF         0 or more                    +21.1 / +6.3 ps
+hold slack, functional SS / FF    0 or more                    +24.2 / +6.8 ps (1.0: +7.3)
+hold slack, shift SS / FF         0 or more                    +21.1 / +6.8 ps
 static drop, worst rail           at most 3%                   1.30%
 power on the workload                                          59.8 mW
 scan chains                       full scan                    8, chain 1 of 716 flops
@@ -155,7 +141,7 @@ scan chains                       full scan                    8, chain 1 of 716
 The bound on rerouted nets is what the patch needs: the 572 nets that the
 stage takes up, the output nets of the 79 removed gates, and up to about 70
 that the routing-check rounds may take up (``signoff/limonite_map-1.1.toml``
-gives the count). In the run at aef64e7 the rounds took up 71 nets more.
+gives the count).
 
 Sign-off's ``[frozen]`` check compares the layout with the released routed
 database: ports, pins, pin order and outline are kept, no start cell moved,
@@ -166,7 +152,7 @@ by register, and ``rtl`` compared it with the patched RTL.
 Known weaknesses of 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- Hold at FF is +6.3 ps, 1.0 ps less than in 1.0, on
+- Hold at FF is +6.8 ps, 0.5 ps less than in 1.0, on
   ``u_input.data_q[15]`` to ``u_config.frame_length_q[15]``. That register
   did not change, but the net from ``data_q[15]`` now also feeds the new
   cones and was rerouted. The ECO's extra hold margin of 10 ps covers only
@@ -178,29 +164,16 @@ Known weaknesses of 1.1
   released database lacks and that a check of the 6 um box around them
   reports again. On the released database that checker reports 27 markers
   that sign-off does not, and a real fault at one of those places, or one
-  that only the whole-die check reports, would go unseen until sign-off. In
-  the run at aef64e7 the last check found no marker that the released
-  database lacks.
-- The routing sessions are not repeatable: runs of the stage on clean 1.0
-  builds have left different markers after their first session. In the run
-  at aef64e7 two check rounds routed, and each one's first session stopped
-  on DRT-1231 at the D pin of ``u_branch_rf.g_entry[10].inverted_q[7]``,
-  whose net the session before had routed and kept FIXED; the next session
-  took the net up and routed clean. A round allows three sessions, and a
-  stage three rounds.
-- The ECO took 125 minutes, 117 of them in five routing sessions, because
-  each session makes one pass over the whole die; a session that stops on
-  DRT-1231 spends about 19 minutes before it stops.
-- The views check fails on the functional SDC written with the 1.1 views.
-  Timed flat at SS, it gives every output's hold slack 5.22 ps less than
-  ``constraints/limonite_map.func.sdc`` does, and the check allows 5 ps.
-  The source SDC takes its port budgets against the register nearest the
-  mean clock arrival at every corner loaded in its session
-  (``at_mean_arrival``); ``flow/limonite_map/views.tcl`` writes the SDC with
-  SS, TT and FF loaded and picks ``u_acquisition.g_reverse.restart_q``,
-  while the check times the source SDC with SS alone, which picks
-  ``u_branch_rf.g_entry[28].inverted_q[37]``. The written SDC errs on the
-  safe side for hold. 1.0's views pass the same item at 4.66 ps.
+  that only the whole-die check reports, would go unseen until sign-off.
+- The routing sessions do not repeat exactly: builds of the stage on clean
+  1.0 builds have left different markers after their first session, and so
+  need different numbers of check rounds and sessions. A session can stop on
+  a pin without access point (DRT-1231); the next one then takes up that
+  pin's net as well. A round allows three sessions, and the stage three
+  rounds.
+- Each routing session makes one pass over the whole die, about 20 to 30
+  minutes for any patch, and a session that stops on DRT-1231 spends about
+  20 minutes before it stops.
 - The mutant scores of the main bench on the patched RTL are 96.7% and 70%,
   as in 1.0, exactly at the control-logic bar.
 - The ``rst_n`` fan-out still gives the worst setup path, +48.1 ps at SS to
@@ -238,26 +211,18 @@ power, clock, time and test it.
 Status
 ~~~~~~
 
-Release 1.0 is signed off against the locked limits as they stand from
-commit 94e745e, by the run at commit aef64e7 (the run record "Sign-off of
-all three releases after the ECO routing mend for DRT-1231"). Every 1.0
-stage was built from a clean checkout of 94e745e; in one clean checkout of
-aef64e7 with that build, make redid the ECO round, whose routing script
-aef64e7 changes, which found nothing to repair and left the database as it
-was, and ``make signoff`` ran 1.0's steps first. The sign-off command gave
-``SIGNOFF PASS`` with 29 checks passed (size 49,851 cells of at most
-78,000; lock and record among them), and frozen, antenna, rebuilt, levels
-and faults not applicable, and every one of the project's own checks
-passed, each of them also failing as it should on its planted fault.
-``signoff/pending`` is empty. ``signoff run signoff/limonite_map.toml
---release`` on the same database gave ``SIGNOFF PASS`` with 29 checks
-passed and release true. Every figure equals those of the run of ``make
-signoff`` from a clean checkout of commit 336a896 (the run record "Closing
-run from a clean checkout of 336a896") to the last digit that the sign-off
-command reports.
+Release 1.0 is signed off against the same limits by the same run at
+commit 56f108c, which built every 1.0 stage from an empty build folder and
+ran 1.0's steps first. The sign-off command gave ``SIGNOFF PASS`` with 29
+checks passed (size 49,851 cells of at most 78,000; lock and record among
+them), and frozen, antenna, rebuilt, levels and faults not applicable, and
+every one of the project's own checks passed, each of them also failing as
+it should on its planted fault. ``signoff run signoff/limonite_map.toml
+--release`` on the same build gave ``SIGNOFF PASS`` with 29 checks passed
+and release true.
 
 ===================================  ==========================  ===========================
-figure                               limit                       run at aef64e7
+figure                               limit                       run at 56f108c
 ===================================  ==========================  ===========================
 setup slack, functional, SS          0 or more at 1.176 ns       +45.7 ps
 hold slack, functional, SS / FF      0 or more                   +24.2 / +7.3 ps
@@ -333,33 +298,35 @@ command and then the project's own checks with their planted faults. It
 prints ``N passed, M failed`` at the end and fails if any step failed. A
 ``build`` link to a larger disk may be made before the first run.
 
-Detailed routing takes most of the time and memory: 107 minutes with 12
-threads and up to 23.6 GB in the clean run at 336a896. The largest process
-of that run, in the 1.1 ECO's routing session, held 26.5 GB. Run nothing
-heavy beside it. The stage times of that run, from
-``reports/stage_times.txt``:
+Detailed routing takes most of the time and memory: 93 minutes with 12
+threads for 1.0 and 91 for 2.0 in the run at 56f108c from an empty build
+folder, each session holding about 24 GB, and the 1.1 ECO's routing
+sessions about 25 GB. Two routing sessions do not fit in the machine's
+48 GB together. The stage times of that run, from
+``reports/stage_times.txt``, in seconds:
 
-========================  ============
-stage                     seconds
-========================  ============
-synthesis                 65
-floorplan                 6
-power grid                27
-global placement          75
-placement                 38
-clock tree                89
-global routing            307
-detailed routing          6,435
-ECO round                 43 (nothing to repair)
-finish                    152
-views                     203
-1.1, patch to picture     3,031 (ECO stage 2,413)
-sign-off steps            about 2,445 (the rest)
-========================  ============
+========================  ============  ============
+stage                     1.0           2.0
+========================  ============  ============
+synthesis                 59            59
+floorplan, power grid     29            29
+global placement          71            72
+placement                 36            37
+clock tree                86            80
+global routing            272           259
+detailed routing          5,586         5,479
+ECO round                 42            2,290
+finish                    144           150
+views                     174           183
+========================  ============  ============
 
-The sign-off steps are both sign-off runs and the project's own checks with
-their planted faults. From synthesis to the 1.0 views the flow took 2 hours
-4 minutes, and the whole run 3 hours 35 minutes.
+1.1 took 5,382 s from its source copy to its views, 4,806 of them in the
+ECO stage (4,423 in three routing sessions). The sign-off steps are the
+three sign-off runs and the project's own checks with their planted faults.
+In that run the grade's stages were built beside ``make signoff``'s 1.0
+and 1.1 steps, in the same build folder, and the whole took
+5 hours 47 minutes; run alone, ``make signoff`` needs about 7 hours, an
+estimate from the stage times.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

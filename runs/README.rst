@@ -381,3 +381,33 @@ table.
      - 0 / 0
      - 59,822, 58.5%
      - ``17_eco_pin_access.rst``
+   * - limits with ``cells = 52000``: 1.0 from an empty build folder, views SDCs written at SS alone
+     - 56f108c
+     - ``make signoff`` steps of 1.0 (PASS, 29 checks, size 49,851 of at most 78,000, lock and record compared; 29 with ``--release``), own checks and planted faults passed; views check's func SDC within 0.10 ps (4.66 at aef64e7)
+     - +45.7
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 / 0
+     - 58,733, 57.9%
+     - ``18_views_reference_and_empty_build.rst``
+   * - limits with ``cells = 52000``: 1.1 ECO stage on that 1.0 build
+     - 56f108c
+     - ECO stage in two check rounds (one routed, after a DRT-1231 stop that took up ``net2841``); PASS, 30 checks, size 50,008 of at most 78,000, lock and record compared (30 with ``--release``); ``make eco-checks`` passed, func SDC within 0.64 ps (5.22 at aef64e7)
+     - +48.1
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 / 0
+     - 58,913, 58.0%
+     - ``18_views_reference_and_empty_build.rst``
+   * - limits with ``cells = 52000``: 2.0 from the same empty build folder
+     - 56f108c
+     - ``make signoff``'s grade steps, 7 of 7 (PASS, 30 checks, size 50,008 of at most 78,000, lock and record compared; 30 with ``--release``), LEF pins and supply shapes equal to 1.1's; func SDC within 0.34 ps (4.35 at aef64e7); databases equal to record 17's
+     - +23.6
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 / 0
+     - 59,822, 58.5%
+     - ``18_views_reference_and_empty_build.rst``

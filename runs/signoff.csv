@@ -29,14 +29,14 @@ limonite_map-1.1,core_area_um2,15969.2
 limonite_map-1.1,die_area_um2,16552.8
 limonite_map-1.1,excepted_endpoints,8
 limonite_map-1.1,exceptions,4
-limonite_map-1.1,hold_slack_ns,0.006274
+limonite_map-1.1,hold_slack_ns,0.006831
 limonite_map-1.1,latency_beyond_windows,16
 limonite_map-1.1,period_ns,1.176
-limonite_map-1.1,power_mw,59.8214
-limonite_map-1.1,setup_slack_ns,0.048073
+limonite_map-1.1,power_mw,59.8212
+limonite_map-1.1,setup_slack_ns,0.048069
 limonite_map-1.1,synth_cells,52091
 limonite_map-1.1,timed_endpoints,23752
-limonite_map-1.1,wire_length_um,296763
+limonite_map-1.1,wire_length_um,296774
 limonite_map_1ghz,bench_cycles,3999
 limonite_map_1ghz,bench_latency_cycles,80
 limonite_map_1ghz,bench_symbols_per_kcycle,1000
